@@ -24,6 +24,15 @@ set_case_analysis 1 [get_ports trst_n]
 # holds on the macro side here, so no register of this mode samples them. Their capture is timed in capture mode.
 set_false_path -to [get_cells {alloc.test_point_reg banks*.data_bank.g_half*.test_point_q_reg}]
 
+# SCAN DATA INPUTS
+# A scan flop takes SI only while SE is high, and scan_en holds every SE low in this mode, so no path into SI
+# is functional. The Liberty of the scan flops has no condition on the SI checks, so they are cut here. The SI
+# pins exist once the scan flops are swapped in, after global placement.
+set scan_data_inputs [get_pins -quiet */SI]
+if {[llength $scan_data_inputs]} {
+  set_false_path -to $scan_data_inputs
+}
+
 # PORT BUDGETS
 set return_budget 470
 set request_budget 530

@@ -1,9 +1,13 @@
-include = "signoff/kiviuq_rob.limits.toml"
+include = ["signoff/kiviuq_rob.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# A stage's database may stand in for the final one while working: -D stage=3_scan
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES
@@ -43,8 +47,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after global placement and the chains are stitched there"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.cfg_request_reg", "registers.clk_ack_reg", "tap.run_request_reg", "mbist.active_flag_reg", "mbist.done_flag_reg"]
+reason = "four-phase register handshake between cfg_clk and clk, MBIST start from tck into clk, MBIST state from clk into tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.held_write_reg", "registers.held_addr[*]_reg", "registers.held_wdata[*]_reg"]
+reason = "the register access held in cfg_clk is used in clk only while the synchronized request stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.read_data_held[*]_reg"]
+reason = "read data held in clk is loaded into cfg_clk only when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mbist.fail_flags[*]_reg"]
+reason = "the fail flags are held from the end of a run and read in tck only behind the synchronized done"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open while the launching clock is low"
+
 [power]
 workload = "test=workload"
+
+# The feed points under the bumps are generated with the floorplan.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
 
 # COVERAGE
 [[coverage.exclude]]
