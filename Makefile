@@ -8,6 +8,8 @@ all: place
 
 -include model/murphi/model.mk
 include flow/flow.mk
+include tb/netlist.mk
+include flow/views.mk
 
 # FUNCTION
 bench:
@@ -27,8 +29,15 @@ early: $(BUILD)/flow/3_place.odb
 ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Every result is rebuilt from the committed files, then every sign-off check runs, then the project's own
+# checks of the final database and netlist. All of them run even when one fails.
+OWN_CHECKS = scan-chains scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
+
+signoff: $(BUILD)/flow/6_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -9,10 +9,11 @@ DIE_HEIGHT ?= 165
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -63,7 +64,67 @@ $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/place.tcl)
 
+# SCAN CHAINS
+$(FLOW_BUILD)/3_scan.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/scan.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.stamp
+	$(call run_stage,$(RUN_OPENROAD),flow/scan.tcl)
+
+scan: $(FLOW_BUILD)/3_scan.odb
+
+# CLOCK TREES
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
+	$(call run_stage,$(RUN_OPENROAD),flow/cts.tcl)
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+# ROUTING
+$(FLOW_BUILD)/5_1_grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.stamp
+	$(call run_stage,$(RUN_OPENROAD),flow/global_route.tcl)
+
+$(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl,$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
+	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+
+# FINAL DATABASE AND GDS
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(call run_stage,QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD),flow/final.tcl)
+
+$(FLOW_BUILD)/6_final_gds.stamp: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.def flow/stream_gds.py,$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp
+	$(FLOW_ENV) $(PYTHON_EXE) flow/stream_gds.py > $(FLOW_BUILD)/6_final_gds.log 2>&1 || { rm -f $@; cat $(FLOW_BUILD)/6_final_gds.log; exit 1; }
+
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+# AREA AND OUTLINE
+# Cell and macro area of the final database, and the outline that would hold them at 54% utilization.
+area-report: $(FLOW_BUILD)/6_final.odb
+	ODB=$< AREA_FILE=$(FLOW_BUILD)/area.txt $(RUN_OPENROAD) flow/area_report.tcl
+
 # CHECKS
+# The hand-off's scan chain definition, traced from the final database, with its own checks of the chains.
+SCAN_ODB ?= $(FLOW_BUILD)/6_final.odb
+scan-chains: $(SCAN_ODB)
+	ODB=$(SCAN_ODB) CHAIN_FILE=$(FLOW_BUILD)/scan_chains.tsv $(RUN_OPENROAD) flow/scan_chains.tcl
+
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(RUN_OPENROAD) flow/check_floorplan.tcl
 

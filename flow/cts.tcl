@@ -1,0 +1,190 @@
+set build $::env(FLOW_BUILD)
+read_db $build/3_scan.odb
+source [file join [file dirname [info script]] corners.tcl]
+set block [ord::get_db_block]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The func SDC cuts the paths into SI, which the scan modes time, and a later SDC cannot undo that. So the scan
+# modes are read first and func last. The tree is built under capture, where scan_en is low and every clock
+# gate passes the clock.
+read_sdc constraints/capture.sdc
+
+# MACRO CLOCK PINS
+# The tree builder would put the nine macros on a tree of their own, clocked well before the flops. Their clock
+# pins leave the net here and join the register tree's nearest leaf once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "CLOCK" && [[$term getMTerm] getName] ni {clk rclk wclk}} continue
+    if {[$term getNet] eq "NULL"} continue
+    lappend macro_pins $term
+    $term disconnect
+  }
+}
+puts "macro clock pins: [llength $macro_pins]"
+
+# TREE
+# LVT buffers keep idle leakage low. Dummy loads are left out, since the tree builder finds no layout for its
+# dummy inverter in this library set.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# MACROS ON THE REGISTER TREE
+# A leaf qualifies when it drives flops clocked straight from clk, behind no clock gate.
+proc ungated_clk_leaf {net} {
+  set flops 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {!$flops} {
+    return 0
+  }
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[ungated_clk_leaf $net]} {
+    lappend leaves [list $inst [[$inst findITerm A] getNet]]
+  }
+}
+puts "ungated clk leaves: [llength $leaves]"
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the net that drives the nearest such leaf.
+# The buffer thus stands in parallel with a leaf buffer, and the macro is clocked about when the flops are.
+set macros [dict create]
+foreach term $macro_pins {
+  dict lappend macros [$term getInst] $term
+}
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set count 0
+dict for {macro terms} $macros {
+  set box [[lindex $terms 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $leaf 1]
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$count"]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block "macro_clk_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    $term connect $net
+  }
+  puts "[$macro getName]: [llength $terms] clock pins on macro_clkbuf_$count, fed from [$best getName] [ord::dbu_to_microns $best_distance] um away"
+  incr count
+}
+global_connect
+detailed_placement
+
+# CFG_CLK LATENCY
+# In the scan modes the tester runs clk and cfg_clk in phase, and the paths between them are timed like any
+# other. A chain of buffers at the cfg_clk port brings its mean latency near clk's, so these paths need no
+# hold buffers. One buffer is put in to measure its delay, then the rest at once. The chain stands beside the
+# port and is legalized after.
+set ::clock_tree_built 1
+read_sdc constraints/capture.sdc
+set port [$block findBTerm cfg_clk]
+set port_box [$port getBBox]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_buffers 0
+proc insert_delay_buffer {} {
+  global block port port_box delay_master delay_buffers
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block $delay_master "cfg_clk_delay_$delay_buffers"]
+  $buffer setLocation [expr {[$port_box xMax] + 400}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "cfg_clk_delayed_$delay_buffers"]
+  $net setSigType CLOCK
+  foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  incr delay_buffers
+}
+proc latency_gap {} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}]
+}
+
+set gap [latency_gap]
+insert_delay_buffer
+set step [expr {$gap - [latency_gap]}]
+set more [expr {int(round(($gap - $step) / $step))}]
+for {set i 0} {$i < $more && $delay_buffers < 40} {incr i} {
+  insert_delay_buffer
+}
+puts "cfg_clk: [format %.1f $gap] ps below clk, $delay_buffers delay buffers of [format %.1f $step] ps, now [format %.1f [latency_gap]] ps below"
+global_connect
+detailed_placement
+
+write_db $build/4_1_tree.odb
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree's mean arrival, so each SDC is read with the tree built. Hold is repaired in the
+# scan modes first, where the paths into SI and those between clk and cfg_clk are timed, and in mbist, where
+# the controller drives the macros. In shift, scan_en is left free: held high, it holds every clock gate's test
+# enable high, and OpenSTA then passes no clock edge through the gates, leaving their registers untimed.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach mode {shift capture mbist} {
+  read_sdc constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin 15
+}
+read_sdc constraints/func.sdc
+report_clock_skew -digits 1
+repair_timing -setup -repair_tns 20 -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+write_db $build/4_cts.odb
+
+# REPORT
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1
+report_design_area
