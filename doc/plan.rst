@@ -430,3 +430,8 @@ Points the models settled:
 - ``req_ready`` for the next cycle requires the slot under the next pointer to be free and the header write queue entries after the edge, plus a valid request input register, to be at most one. With this rule the two-entry queue cannot overflow. A looser rule was not checked.
 
 Each counterexample is a directed bench case. The cases are the duplicate in the read cycle, the allocation-cycle fill with one and two pending slots, the header word collision with and without back-to-back requests, five lines against four credits with ``rel_ready`` low, stream order against bypass, a return before any allocation, and a stray copy in the cycle its slot is taken again.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f8a68a, the last change to ``rtl/``. The first pass to GDS called for no RTL change: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold of the scan paths are settled in the flow, and the crossings are those the RTL already had, listed in the sign-off configuration. Any later RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit and into the run record.

@@ -8,9 +8,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# The func SDC cuts the paths into SI, which the scan modes time, and a later SDC cannot undo that. So the scan
-# modes are read first and func last. The tree is built under capture, where scan_en is low and every clock
-# gate passes the clock.
+# The tree is built under capture, where scan_en is low and every clock gate passes the clock.
 read_sdc constraints/capture.sdc
 
 # MACRO CLOCK PINS
@@ -113,8 +111,8 @@ detailed_placement
 # CFG_CLK LATENCY
 # In the scan modes the tester runs clk and cfg_clk in phase, and the paths between them are timed like any
 # other. A chain of buffers at the cfg_clk port brings its mean latency near clk's, so these paths need no
-# hold buffers. One buffer is put in to measure its delay, then the rest at once. The chain stands beside the
-# port and is legalized after.
+# hold buffers. One buffer is put in to measure its delay, then 70% of the rest, then the remainder, since the
+# delay of a buffer depends on what it drives. The chain stands beside the port and is legalized after.
 set ::clock_tree_built 1
 read_sdc constraints/capture.sdc
 set port [$block findBTerm cfg_clk]
@@ -143,37 +141,26 @@ proc latency_gap {} {
 }
 
 set gap [latency_gap]
-insert_delay_buffer
-set step [expr {$gap - [latency_gap]}]
-set more [expr {int(round(($gap - $step) / $step))}]
-for {set i 0} {$i < $more && $delay_buffers < 40} {incr i} {
-  insert_delay_buffer
+set remaining $gap
+foreach share {0 0.7 1.0} {
+  set step [expr {$delay_buffers ? ($gap - $remaining) / $delay_buffers : 0}]
+  set count [expr {$delay_buffers ? int(round($share * $remaining / $step)) : 1}]
+  for {set i 0} {$i < $count && $delay_buffers < 40} {incr i} {
+    insert_delay_buffer
+  }
+  set remaining [latency_gap]
 }
-puts "cfg_clk: [format %.1f $gap] ps below clk, $delay_buffers delay buffers of [format %.1f $step] ps, now [format %.1f [latency_gap]] ps below"
+puts "cfg_clk: [format %.1f $gap] ps below clk, $delay_buffers delay buffers, now [format %.1f $remaining] ps below"
 global_connect
 detailed_placement
 
 write_db $build/4_1_tree.odb
 
 # TIMING AFTER THE TREE
-# Port budgets follow the tree's mean arrival, so each SDC is read with the tree built. Hold is repaired in the
-# scan modes first, where the paths into SI and those between clk and cfg_clk are timed, and in mbist, where
-# the controller drives the macros. In shift, scan_en is left free: held high, it holds every clock gate's test
-# enable high, and OpenSTA then passes no clock edge through the gates, leaving their registers untimed.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-foreach mode {shift capture mbist} {
-  read_sdc constraints/$mode.sdc
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  repair_timing -hold -hold_margin 15
-}
+# Port budgets follow the tree's mean arrival, so the SDC is read again with the tree built. Setup and hold
+# are repaired after global routing, on routed estimates: a repair of a fifth of the failing endpoints here
+# ran for over half an hour on placement estimates.
 read_sdc constraints/func.sdc
-report_clock_skew -digits 1
-repair_timing -setup -repair_tns 20 -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
-repair_timing -hold -hold_margin 15
-detailed_placement
 check_placement -verbose
 
 write_db $build/4_cts.odb

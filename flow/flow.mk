@@ -84,7 +84,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 # ROUTING
 $(FLOW_BUILD)/5_1_grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/global_route.tcl flow/scan_hold.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/global_route.tcl)

@@ -8,32 +8,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# The func SDC cuts the paths into SI, which the scan modes time, and a later SDC cannot undo that. So the scan
-# modes are read first and func last.
+# The func SDC cuts the paths into SI, which shift times, and a later SDC cannot undo that. So shift is read
+# first and func last.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+source [file join [file dirname [info script]] scan_hold.tcl]
+
+# SCAN PATH HOLD
+# The hold buffers of the scan paths go in before global routing, on placement estimates, in shift with
+# scan_en left free, since OpenSTA passes no clock edge through a clock gate whose test enable is held high.
+# Buffers put in by hand during incremental routing leave the parasitic estimates inconsistent (EST-0104).
+unset_case_analysis [get_ports scan_en]
+repair_scan_hold 15 3 -placement
+detailed_placement
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
 # Design rules are repaired with the case analysis lifted, so that scan_en, scan_mode and the MBIST selects are
-# repaired too. Hold is repaired in the scan modes and mbist first, then setup and hold in func. In shift,
-# scan_en is left free, as after the tree, so that the gated registers are timed.
+# repaired too. Then setup and hold in func.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_case_analysis [get_pins mbist.running_reg/QN]
 repair_design
-foreach mode {shift capture mbist} {
-  read_sdc constraints/$mode.sdc
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  repair_timing -hold -hold_margin 15
-}
 read_sdc constraints/func.sdc
-repair_timing -setup -repair_tns 20 -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
+repair_timing -setup -repair_tns 5 -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt

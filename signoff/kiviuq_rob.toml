@@ -56,7 +56,14 @@ reason = "four-phase register handshake between cfg_clk and clk, MBIST start fro
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "mbist", "tap"]
 reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester drives both resets against the clocks, as the capture constraints time them"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,24 +11,28 @@ The picture is the placed design at 6 streams (`runs/credit.rst`), die 247.5 x 1
 
 ## Status
 
-The RTL of every unit, the testbench, the reference model, the Murphi models, the constraints for all five modes
-and the flow through placement are in place. The block is not signed off: it has not been routed. Run so far: `signoff run --only lock,design,bench,coverage,mutants` (pass) and `signoff run --early` on the placed database (lock, taps, sdc, constrained and exceptions pass). Open items are listed in `signoff/pending`.
+The RTL is frozen at commit 4f8a68a, the last commit that changed `rtl/`. Later RTL changes need a reason from
+a report, a review or a failing test. The flow now runs from synthesis through scan stitching, clock trees,
+global and detailed routing, fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the
+whole sign-off and the project's own checks. The block is not signed off: the first full pass
+(`runs/full-pass.rst`) reached detailed routing, and neither `make signoff` nor the own checks have yet run on a
+routed database. Open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL, commit of this landing |
-| release latency without contention | at most 8 cycles | 5 cycles | `test=latency`, RTL |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | not measured after routing. Placed, `func`, SS, ideal clocks: setup -12.8 ps (TNS -0.29 ns), hold -0.3 ps, within the -59 ps aimed for before routing | `runs/credit.rst`, RTL 4f8a68a |
-| SLVT share of cells | at most 32% | 21.2% of the synthesized cells | synthesis, `runs/credit.rst` |
-| skew within `clk`, also in shift | at most 80 ps | not measured, no clock tree yet | |
-| idle standard-cell power | at most 15% of full load | not measured | |
+| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL 4f8a68a |
+| release latency without contention | at most 8 cycles | 5 cycles on the RTL; 5 cycles on the scan-stitched placed netlist (`make latency-sim`) | `test=latency`; not yet on the final netlist |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | not measured after routing. After global routing and repair, `func`: see `runs/full-pass.rst` | `runs/full-pass.rst` |
+| SLVT share of cells | at most 32% | 13.2% of standard cells (`make slvt-share` on the clock tree database) | not yet on the final netlist |
+| skew within `clk`, also in shift | at most 80 ps | not measured with parasitics. Placement estimates at SS after the tree: flops 350 to 421 ps (71 ps), macros up to 447 ps | `runs/full-pass.rst` |
+| idle standard-cell power | at most 15% of full load | not measured: `make idle-power` needs the final netlist's activity and parasitics | |
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured | |
-| scan chains | 16, lengths within 8 flops | scan flops swapped in, chains not stitched | flow through placement |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on RTL, fails the header with one stuck bit | `test=tap`, `test=tap +hdr_stuck_bit=5` |
+| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops, 6 lockup latches; shift simulation passes all 16 on the stitched placed netlist | `make scan-chains`, `make scan-sim` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on RTL and on the stitched placed netlist, fails the header with one stuck bit | `test=tap`, `make mbist-sim`; not yet on the routed netlist |
 | cells as placed | about 52,000 | 75,108 synthesized (6 streams); missed by about 45%, see the specification's Stream count | `runs/credit.rst` |
-| utilization at RTL freeze | 54% | 59% placed (cells, taps and macros over the core) | `runs/credit.rst` |
+| utilization at RTL freeze | 54% | 59% placed; the outline for 54% is in `runs/full-pass.rst` | `make area-report` |
 
 ## Layout of the repository
 
@@ -36,7 +40,7 @@ and the flow through placement are in place. The block is not signed off: it has
 |---|---|
 | `doc/` | the specification (`plan.rst`), the port and register specification (`interface.rst`), the design review table |
 | `rtl/` | one module per file, top `kiviuq_rob` |
-| `tb/` | the self-checking testbench and the simulation models of the two macros |
+| `tb/` | the self-checking testbench, the simulation models of the two macros, and the gate-level benches of the own checks (`tb/netlist/`) |
 | `model/` | the Python reference model with the case generator, and the Murphi models |
 | `tests/cases/` | generated bench cases (see `model/gen_cases.py`) |
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
@@ -59,7 +63,11 @@ rumur (Debian package `rumur`).
 | `make ci` | lock, design, bench, mutants and coverage; synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place` | the flow stages, each with its checkpoint in `build/flow/` |
-| `make signoff` | every sign-off check |
+| `make synth floorplan place scan cts grt route final gds` | the flow stages, each with its checkpoint in `build/flow/` |
+| `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
+| `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
+| `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
+| `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, then the own checks above |
 
 `build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes but takes longer: one full `.ci/run` with an empty HOME took about 50 minutes, most of it synthesis and placement of the full block on 8 threads.
