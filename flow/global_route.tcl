@@ -17,10 +17,12 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 # SCAN PATH HOLD
 # The hold buffers of the scan paths go in before global routing, on placement estimates, in shift with
 # scan_en left free, since OpenSTA passes no clock edge through a clock gate whose test enable is held high.
-# Buffers put in by hand during incremental routing leave the parasitic estimates inconsistent (EST-0104).
+# Cells put in or moved by hand leave the parasitic estimates inconsistent (EST-0104) until they are estimated
+# again, which incremental routing does not allow.
 unset_case_analysis [get_ports scan_en]
 repair_scan_hold 15 3 -placement
 detailed_placement
+estimate_parasitics -placement
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose

@@ -81,3 +81,71 @@ Register latencies at SS on placement estimates, from the clock tree database (`
 
 After the tree (``4_cts.log``), ``func``, SS, placement estimates: worst setup slack -71.3 ps, total -32.1 ns;
 worst hold slack -81.3 ps before any hold repair.
+
+Own checks on the clock tree netlist
+------------------------------------
+
+The netlist of ``4_cts.odb`` (written by ``write_verilog``) with the chain file traced from the same database.
+These are the own checks' first runs on a netlist with clock trees; they still have to run on the final one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim``
+     - 16 of 16 chains shift, lengths 562 (15 chains) and 561, 8,991 flops in the file and in the netlist
+   * - ``make xprop-sim``
+     - 800 ``clk`` cycles after the three resets, no control output unknown
+   * - ``make mbist-sim``
+     - clean run passes all nine macros; with header read bit 5 stuck, fail bits 0x100 (header only); done read
+       3,350 ``clk`` cycles after the start
+   * - ``make slvt-share``
+     - 13.18% of 82,150 standard cells (12.54% of their area), 5,659 taps left out
+   * - ``make latency-sim``
+     - the bench's ``test=latency`` passes on the netlist, release latency 5 cycles against the bar of 8
+
+Each was seen to fail on a bad input, on the scan-stitched placed netlist:
+
+- ``scan-sim`` with a chain file one flop short in chain 5 (``chain 5 measured 562 flops ... file gives 561``),
+  and with one ``SI`` moved two flops back (``chain 3 measured 561 flops``, 15 chains passed).
+- ``xprop-sim`` with ``rst_n`` never asserted (``unknown_samples = 800``, ``req_ready`` and the ready outputs
+  unknown).
+- ``mbist-sim`` with the stuck bit in the run that must pass (``clean_pass = 0``, fail bits 0x100).
+- ``latency-sim`` with its bar set to 4 cycles (``release_latency_cycles = 5``, check failed).
+- ``slvt-share`` on a copy with every cell swapped to SLVT (99.99%), and ``clock-skew`` on a copy with one flop
+  clocked behind eight buffers (``tests/cases/damage_views.tcl``).
+- ``scan-chains`` on the placed database before stitching.
+
+A weakness of ``xprop-sim``: with the clocks running during reset, one reset synchronizer stage with its reset
+pin tied off still clears within an edge, so only both stages tied off fail the check. Without ``trst_n``,
+eight ``tck`` cycles with ``tms`` high left ``ret0_ready`` and ``ret1_ready`` unknown in the four-state run,
+so the check asserts ``trst_n``. Whether that is the pessimism of the gate models or a TAP state that
+Test-Logic-Reset through ``tms`` does not leave at gate level is not settled.
+
+Logic checks on the clock tree database
+---------------------------------------
+
+``signoff run --only crossings,structure -D stage=4_cts`` (the ``stage`` variable names the database that
+stands in for the final one): structure passes with the six lockup latches listed, and crossings passes in
+every searched mode once the reset entry is split. In capture, ``scan_mode`` passes ``rst_n`` and
+``cfg_rst_n`` around their synchronizers, so the reset scheme failed there; capture now has an entry of scheme
+other with that reason, which the check prints as not verified. Shift is not searched by the check.
+
+Area and outline
+----------------
+
+``make area-report`` on the clock tree database (``ODB=build/flow/4_cts.odb``), standard cells without fill and
+decap::
+
+   standard_cell_area_um2 = 10851.9
+   tap_area_um2 = 165.0
+   macro_area_um2 = 12729.7
+   die_um = 247.50 x 165.00
+   utilization_pct = 59.5
+   outline_54pct_um = 259.53 x 173.02
+
+The outline that holds cells, taps and macros at 54% utilization, 1.5 times as wide as high with the 1.08 um
+core margin, is 259.5 um by 173.0 um on this database, against the present die of 247.5 um by 165 um. The hold
+buffers of routing and the final repairs add to the cells, so the figure for the limits is to be taken from the
+final database.
