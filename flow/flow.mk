@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains scan-enable-proof scan-enable-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -113,6 +113,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp
 
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
+
+# PROOF OF THE SI CUT
+# The functional modes cut every path into SI. This traces each scan flop's SE back to scan_en.
+PROOF_ODB ?= $(FLOW_BUILD)/6_final.odb
+scan-enable-proof: $(PROOF_ODB)
+	ODB=$(PROOF_ODB) $(RUN_OPENROAD) flow/scan_enable_proof.tcl
+
+# The proof must fail on a database in which one SE is driven from elsewhere.
+scan-enable-proof-fails: $(PROOF_ODB)
+	ODB=$(PROOF_ODB) DAMAGED=$(FLOW_BUILD)/damaged_enable.odb $(RUN_OPENROAD) tests/cases/damage_scan_enable.tcl
+	if ODB=$(FLOW_BUILD)/damaged_enable.odb $(RUN_OPENROAD) flow/scan_enable_proof.tcl; then \
+	  echo "scan_enable_proof passed a damaged database"; exit 1; fi
 
 # AREA AND OUTLINE
 # Cell and macro area of the final database, and the outline that would hold them at 54% utilization.

@@ -149,3 +149,13 @@ The outline that holds cells, taps and macros at 54% utilization, 1.5 times as w
 core margin, is 259.5 um by 173.0 um on this database, against the present die of 247.5 um by 165 um. The hold
 buffers of routing and the final repairs add to the cells, so the figure for the limits is to be taken from the
 final database.
+
+Proof of the SI cut
+-------------------
+
+The early sign-off asks for a proof of the false paths inside one clock. For the cut of the paths into ``SI``
+in ``func``, ``mbist`` and ``tap``, ``make scan-enable-proof`` on the clock tree database printed
+``scan flops whose SE follows scan_en: 8991 of 8991``. ``make scan-enable-proof-fails`` moves one flop's
+``SE`` onto its own ``QN`` (``tests/cases/damage_scan_enable.tcl``), and the proof then stops with
+``SE of alloc.alloc_pointer[0]_reg comes from 'SDFHx1_ASAP7_75t_L'``. The cut of the test-point flops in the
+same modes has no proof or assertion yet.
