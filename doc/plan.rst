@@ -434,4 +434,4 @@ Each counterexample is a directed bench case. The cases are the duplicate in the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4f8a68a, the last change to ``rtl/``. The first pass to GDS called for no RTL change: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold of the scan paths are settled in the flow, and the crossings are those the RTL already had, listed in the sign-off configuration. Any later RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit and into the run record.
+The RTL is not frozen yet. The first pass to GDS has called for no RTL change so far: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold of the scan paths are settled in the flow, and the crossings are those the RTL already had, listed in the sign-off configuration. But the pass has not reached routed timing, and after global routing the ``func`` setup slack at SS is -138 ps before repair, on the ordering loop (``order.next_oldest``), where an RTL change may still be needed. The freeze is declared, naming its commit, once the routed timing is known. The RTL has not changed since commit 4f8a68a.

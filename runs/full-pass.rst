@@ -159,3 +159,22 @@ in ``func``, ``mbist`` and ``tap``, ``make scan-enable-proof`` on the clock tree
 ``SE`` onto its own ``QN`` (``tests/cases/damage_scan_enable.tcl``), and the proof then stops with
 ``SE of alloc.alloc_pointer[0]_reg comes from 'SDFHx1_ASAP7_75t_L'``. The cut of the test-point flops in the
 same modes has no proof or assertion yet.
+
+Global routing
+--------------
+
+``make grt`` (``5_1_grt.log``): 2,306 scan-path hold buffers in three rounds on placement estimates (2,172,
+104 and 30 short endpoints), then global routing with a layer adjustment of 0.25 on M2 to M7, without
+overflow::
+
+   Total          4637505       1746723           37.67%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1194661 um
+   [INFO GRT-0303] Global routing runtime = 00:11:28
+
+``repair_design`` on routed estimates fixed 147 slew violations with 244 buffers. ``func`` setup at SS on
+global-routing parasitics, before timing repair::
+
+   [INFO RSZ-0094] Found 2599 endpoints with setup violations.
+          0* | ... | -137.802 |   -71990.9 |  -133001.1 |   2599 | order.next_oldest\[151\]_reg/D
+
+The worst path is the ordering loop again, 125 ps worse than on the placed design with ideal clocks (-12.8 ps).

@@ -11,12 +11,12 @@ The picture is the placed design at 6 streams (`runs/credit.rst`), die 247.5 x 1
 
 ## Status
 
-The RTL is frozen at commit 4f8a68a, the last commit that changed `rtl/`. Later RTL changes need a reason from
-a report, a review or a failing test. The flow now runs from synthesis through scan stitching, clock trees,
-global and detailed routing, fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the
-whole sign-off and the project's own checks. The block is not signed off: the first full pass
-(`runs/full-pass.rst`) reached detailed routing, and neither `make signoff` nor the own checks have yet run on a
-routed database. Open items are listed in `signoff/pending`.
+The RTL is not frozen yet; it has not changed since commit 4f8a68a. The flow now runs from synthesis through
+scan stitching, clock trees, global and detailed routing, fill and GDS (`make gds`), and `make signoff` rebuilds
+every result and runs the whole sign-off and the project's own checks. The block is not signed off: the first
+full pass (`runs/full-pass.rst`) reached global routing, where `func` setup at SS is -138 ps before repair on
+the ordering loop, and neither detailed routing nor `make signoff` has run. The freeze waits for the routed
+timing, which may call for an RTL change in the ordering loop. Open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -32,7 +32,7 @@ routed database. Open items are listed in `signoff/pending`.
 | scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops, 6 lockup latches; shift simulation passes all 16 on the stitched placed netlist | `make scan-chains`, `make scan-sim` |
 | memory BIST through the TAP, nine macros | passes on the routed netlist | passes on RTL and on the stitched placed netlist, fails the header with one stuck bit | `test=tap`, `make mbist-sim`; not yet on the routed netlist |
 | cells as placed | about 52,000 | 75,108 synthesized (6 streams); missed by about 45%, see the specification's Stream count | `runs/credit.rst` |
-| utilization at RTL freeze | 54% | 59% placed; the outline for 54% is in `runs/full-pass.rst` | `make area-report` |
+| utilization at RTL freeze | 54% | 59.5% on the clock tree database; the outline for 54% is in `runs/full-pass.rst` | `make area-report` |
 
 ## Layout of the repository
 
