@@ -82,6 +82,12 @@ Register latencies at SS on placement estimates, from the clock tree database (`
 After the tree (``4_cts.log``), ``func``, SS, placement estimates: worst setup slack -71.3 ps, total -32.1 ns;
 worst hold slack -81.3 ps before any hold repair.
 
+.. image:: full-pass-cts.png
+   :width: 600
+
+The clock tree database, die 247.5 x 165 um, with the 18 ``cfg_clk`` delay buffers at the west edge beside the
+clock pins.
+
 Own checks on the clock tree netlist
 ------------------------------------
 

@@ -4,3 +4,4 @@ abc-script,b9bed87,placement (repair_timing skipped),8,,24391 (60%),-0.557,-346.
 age-origin,661ea20,placement (repair_timing skipped),6,74678,23413 (59%),-0.596,-1272.0,0.001,,,stream-lookup.rst
 stream-lookup,81e9726,placement with repair,6,75086,23499 (59%),-0.087,-38.1,-0.0002,0 (trial global route),,stream-lookup.rst
 credit,4f8a68a,placement with repair,6,75108,23481 (59%),-0.013,-0.29,-0.0003,,,credit.rst
+full-pass,4f8a68a (flow a11498b and later),global route before timing repair,6,75108,,-0.138,-133.0,,0,,full-pass.rst

@@ -24,7 +24,7 @@ timing, which may call for an RTL change in the ordering loop. Open items are li
 |---|---|---|---|
 | release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL 4f8a68a |
 | release latency without contention | at most 8 cycles | 5 cycles on the RTL; 5 cycles on the scan-stitched placed netlist (`make latency-sim`) | `test=latency`; not yet on the final netlist |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | not measured after routing. After global routing and repair, `func`: see `runs/full-pass.rst` | `runs/full-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | not measured after routing. `func` setup at SS on global-routing parasitics, before repair: -137.8 ps (TNS -133 ns, 2,599 endpoints), on the ordering loop | `runs/full-pass.rst` |
 | SLVT share of cells | at most 32% | 13.2% of standard cells (`make slvt-share` on the clock tree database) | not yet on the final netlist |
 | skew within `clk`, also in shift | at most 80 ps | not measured with parasitics. Placement estimates at SS after the tree: flops 350 to 421 ps (71 ps), macros up to 447 ps | `runs/full-pass.rst` |
 | idle standard-cell power | at most 15% of full load | not measured: `make idle-power` needs the final netlist's activity and parasitics | |
