@@ -184,3 +184,13 @@ global-routing parasitics, before timing repair::
           0* | ... | -137.802 |   -71990.9 |  -133001.1 |   2599 | order.next_oldest\[151\]_reg/D
 
 The worst path is the ordering loop again, 125 ps worse than on the placed design with ideal clocks (-12.8 ps).
+
+``repair_timing -setup`` on global-routing parasitics, for 5% of the failing endpoints (129), printed no
+progress line in its first 15 minutes and was still running when this record was written, so detailed
+routing has not started. A repair of a fifth of the failing endpoints on placement estimates after the tree had
+run over half an hour the same way. Timing repair of this size has to move to placement estimates before global
+routing, or be limited in passes, before the next pass.
+
+Not run in this pass: detailed routing, the final database and its GDS, the hand-off views, ``make signoff`` and
+the own checks on the final netlist (clock skew with parasitics, idle power, MBIST and latency on the routed
+netlist).
