@@ -31,7 +31,7 @@ ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early
 # FULL SIGN-OFF
 # Every result is rebuilt from the committed files, then every sign-off check runs, then the project's own
 # checks of the final database and netlist. All of them run even when one fails.
-OWN_CHECKS = scan-chains scan-enable-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
+OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
 
 signoff: $(BUILD)/flow/6_final.gds views
 	status=0; \

@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains scan-enable-proof scan-enable-proof-fails area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -125,6 +125,18 @@ scan-enable-proof-fails: $(PROOF_ODB)
 	ODB=$(PROOF_ODB) DAMAGED=$(FLOW_BUILD)/damaged_enable.odb $(RUN_OPENROAD) tests/cases/damage_scan_enable.tcl
 	if ODB=$(FLOW_BUILD)/damaged_enable.odb $(RUN_OPENROAD) flow/scan_enable_proof.tcl; then \
 	  echo "scan_enable_proof passed a damaged database"; exit 1; fi
+
+# PROOF OF THE TEST-POINT CUT
+# In func, mbist and tap no path from a test-point flop may reach a register, a macro or a port. In capture,
+# where scan_mode opens the read-data multiplexers, the same search must find such paths.
+test-point-proof: $(PROOF_ODB)
+	for mode in func mbist tap; do \
+	  ODB=$(PROOF_ODB) MODE=$$mode $(RUN_OPENROAD) flow/test_point_proof.tcl || exit 1; \
+	done
+
+test-point-proof-fails: $(PROOF_ODB)
+	if ODB=$(PROOF_ODB) MODE=capture $(RUN_OPENROAD) flow/test_point_proof.tcl; then \
+	  echo "test_point_proof found no observing path in capture"; exit 1; fi
 
 # AREA AND OUTLINE
 # Cell and macro area of the final database, and the outline that would hold them at 54% utilization.

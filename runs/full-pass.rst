@@ -163,8 +163,20 @@ The early sign-off asks for a proof of the false paths inside one clock. For the
 in ``func``, ``mbist`` and ``tap``, ``make scan-enable-proof`` on the clock tree database printed
 ``scan flops whose SE follows scan_en: 8991 of 8991``. ``make scan-enable-proof-fails`` moves one flop's
 ``SE`` onto its own ``QN`` (``tests/cases/damage_scan_enable.tcl``), and the proof then stops with
-``SE of alloc.alloc_pointer[0]_reg comes from 'SDFHx1_ASAP7_75t_L'``. The cut of the test-point flops in the
-same modes has no proof or assertion yet.
+``SE of alloc.alloc_pointer[0]_reg comes from 'SDFHx1_ASAP7_75t_L'``.
+
+The same modes cut the paths into the nine test-point flops. ``make test-point-proof`` searches every timing
+path from them, constrained or not, with the mode's case analysis. On the clock tree database in ``func`` all
+142 stop at a gate input that ``scan_mode`` holds constant, and none reaches a register, a macro or a port; the
+paths into the next chain flop's ``SI`` are covered by the proof above. The same holds in ``tap``
+(142 paths, all stopped). In ``mbist`` the search fails: 30 paths reach the MBIST fail flags, for example
+``test_point_q_reg/QN`` through ``INVx1``, ``AOI22x1``, ``AO21x1``, ``OA211x2``, ``OA21x2`` and ``NOR2x1`` to
+``banks[0].data_bank.bist_fail[0]_reg/D``. The RTL compares the read data after the scan-mode multiplexer,
+which ``scan_mode`` low holds on the macro side, but synthesis merged the multiplexer into the comparator's
+gates, and the case analysis does not resolve the test-point input there. The cut in ``mbist`` is therefore
+not proved, and stands in ``signoff/pending``. ``make test-point-proof-fails`` runs the search in capture,
+where ``scan_mode`` opens the multiplexers, and it stops with paths to ``release_port.head_line[131]_reg/D``
+and others.
 
 Global routing
 --------------

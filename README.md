@@ -66,6 +66,7 @@ rumur (Debian package `rumur`).
 | `make synth floorplan place scan cts grt route final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
+| `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
 | `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
