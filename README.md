@@ -5,9 +5,9 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Placed layout](runs/credit-placed.png)
+![Clock tree database](runs/full-pass-cts.png)
 
-The picture is the placed design at 6 streams (`runs/credit.rst`), die 247.5 x 165 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the design after clock tree synthesis at 6 streams (`runs/full-pass.rst`), die 247.5 x 165 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
@@ -23,14 +23,14 @@ timing, which may call for an RTL change in the ordering loop. Open items are li
 | target (specification) | limit | measured | from |
 |---|---|---|---|
 | release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL 4f8a68a |
-| release latency without contention | at most 8 cycles | 5 cycles on the RTL; 5 cycles on the scan-stitched placed netlist (`make latency-sim`) | `test=latency`; not yet on the final netlist |
+| release latency without contention | at most 8 cycles | 5 cycles on the RTL; 5 cycles on the clock tree netlist (`make latency-sim`) | `test=latency`; not yet on the final netlist |
 | setup and hold in every mode, SS and FF, OCV | no negative slack | not measured after routing. `func` setup at SS on global-routing parasitics, before repair: -137.8 ps (TNS -133 ns, 2,599 endpoints), on the ordering loop | `runs/full-pass.rst` |
 | SLVT share of cells | at most 32% | 13.2% of standard cells (`make slvt-share` on the clock tree database) | not yet on the final netlist |
 | skew within `clk`, also in shift | at most 80 ps | not measured with parasitics. Placement estimates at SS after the tree: flops 350 to 421 ps (71 ps), macros up to 447 ps | `runs/full-pass.rst` |
 | idle standard-cell power | at most 15% of full load | not measured: `make idle-power` needs the final netlist's activity and parasitics | |
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured | |
-| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops, 6 lockup latches; shift simulation passes all 16 on the stitched placed netlist | `make scan-chains`, `make scan-sim` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on RTL and on the stitched placed netlist, fails the header with one stuck bit | `test=tap`, `make mbist-sim`; not yet on the routed netlist |
+| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops, 6 lockup latches; shift simulation passes all 16 on the clock tree netlist | `make scan-chains`, `make scan-sim` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on RTL and on the clock tree netlist, fails the header alone with one stuck bit | `test=tap`, `make mbist-sim`; not yet on the routed netlist |
 | cells as placed | about 52,000 | 75,108 synthesized (6 streams); missed by about 45%, see the specification's Stream count | `runs/credit.rst` |
 | utilization at RTL freeze | 54% | 59.5% on the clock tree database; the outline for 54% is in `runs/full-pass.rst` | `make area-report` |
 
