@@ -198,7 +198,7 @@ global-routing parasitics, before timing repair::
 The worst path is the ordering loop again, 125 ps worse than on the placed design with ideal clocks (-12.8 ps).
 
 ``repair_timing -setup`` on global-routing parasitics, for 5% of the failing endpoints (129), printed no
-progress line in its first 15 minutes and was still running when this record was written, so detailed
+progress line in 45 minutes and was still running when this record was written, so detailed
 routing has not started. A repair of a fifth of the failing endpoints on placement estimates after the tree had
 run over half an hour the same way. Timing repair of this size has to move to placement estimates before global
 routing, or be limited in passes, before the next pass.
