@@ -344,6 +344,12 @@ Port budgets
 
 The release port is the tightest, because ``rel_ready`` must reach 544 enable pins in 551 ps. The head register is placed against the north edge, beside the release pins, to keep the ``rel_ready`` buffer tree short. Hold at the port registers, with a minimum external delay of 0, is met with hold buffers at the fast corner.
 
+Hold repair
+   Hold is repaired by the flow's own script (``flow/hold.tcl``), not by ``repair_timing -hold``, which on this block weighed every path through the shared reset and scan enable nets, stalled, and undid whole passes while the ordering loop missed setup. Each endpoint short of hold gets a delay cell (``HB1xp67`` to ``HB4xp67``, chosen by the deficit at FF) in front of its pin, mode by mode: shift, capture and mbist first, func last, because the SDCs accumulate in one session and func cuts the ``SI`` paths that shift times. A cell's delay at SS (27 to 65 ps with the derate) is paid from the func setup slack of the pin it goes in front of, which a session of its own measures first (``flow/setup_slack.tcl``), because the test modes run the clocks at 100 MHz and cannot tell what a cell costs at speed. At least 40 ps of that slack must remain. Where the endpoint cannot pay, the cell goes further back on the short path, on the gate input with the least hold slack, up to four gates back. At a return port's input register this is the data branch, away from the valid's fan-out to the 256 load enables, whose setup slack is small. The stage after global routing repairs on placement estimates with a 10 ps margin, and the ECO on the routed database repairs what remains on extracted parasitics with a 5 ps margin.
+
+Timing repair
+   ``repair_timing`` re-times the paths after every move, and with clock reconvergence pessimism removal each update took 4 to 6 s on the clock tree database (0.17 s without it). Setup repair therefore runs with the removal switched off. That overstates each miss by about 25 ps, so the repair works with that much margin, and sign-off times with the removal.
+
 Test
 ----
 
@@ -352,7 +358,7 @@ Scan
 
    The flow swaps each flop for its ``SDFH`` twin before global placement and stitches the chains after placement (``flow/scan.tcl``). The flops are grouped by clock branch (the port and the clock gate nearest it), each group is ordered in a serpentine over 5.4 um rows, and the ``cfg_clk`` group comes first, so that every chain ends on a ``clk`` flop and ``scan_out``, timed against ``clk``, crosses no domain. The sequence is cut into 16 chains whose lengths differ by one flop at most, and a lockup latch clocked by the launching flop's clock goes in wherever the branch changes. A chain that would end on a synchronizer's first stage swaps its last two flops. ``SDFH`` has only ``QN``, so each flop inverts the shifted bit. ``make scan-chains`` traces the chains from the final database into the hand-off's chain file (chain, position, instance, flop or lockup, clock port, clock gate, inversion from ``scan_in``), and fails on a flop on no chain, a branch change without a latch, a chain ending on a synchronizer's first stage or lengths more than 8 flops apart.
 
-   In ``func``, ``mbist`` and ``tap`` the paths into ``SI`` are cut, since ``scan_en`` holds every ``SE`` low there and the scan flop's Liberty puts no condition on its ``SI`` checks. The cut holds only if every ``SE`` follows ``scan_en``, and ``make scan-enable-proof`` traces each scan flop's ``SE`` back through buffers and inverters to the port, failing on any other source or an odd number of inversions. The same modes cut the paths into the test-point flops, whose outputs reach only the scan-mode read-data multiplexers and the next ``SI``, and ``make test-point-proof`` checks that no timing path from them reaches a register, a macro or a port under each mode's case analysis. It passes in ``func`` and ``tap``; in ``mbist`` synthesis merged the multiplexer into the MBIST comparator, and the search finds paths to the fail flags that the case analysis does not resolve, so that cut is not proved yet. The flow puts hold buffers on the short scan paths in ``shift``, with ``scan_en`` left free so that OpenSTA passes the clock through the gates (``flow/scan_hold.tcl``).
+   In ``func``, ``mbist`` and ``tap`` the paths into ``SI`` are cut, since ``scan_en`` holds every ``SE`` low there and the scan flop's Liberty puts no condition on its ``SI`` checks. The cut holds only if every ``SE`` follows ``scan_en``, and ``make scan-enable-proof`` traces each scan flop's ``SE`` back through buffers and inverters to the port, failing on any other source or an odd number of inversions. The same modes cut the paths into the test-point flops, whose outputs reach only the scan-mode read-data multiplexers and the next ``SI``, and ``make test-point-proof`` checks that no timing path from them reaches a register, a macro or a port under each mode's case analysis. It passes in ``func`` and ``tap``; in ``mbist`` synthesis merged the multiplexer into the MBIST comparator, and the search finds paths to the fail flags that the case analysis does not resolve, so that cut is not proved yet. The flow puts hold buffers on the short scan paths in ``shift``, with ``scan_en`` left free so that OpenSTA passes the clock through the gates (``flow/hold.tcl``).
 
 Test points
    A parity (XOR) tree over each macro's inputs (chip enable, write enable, address, write data, and the write mask for the header) feeds one scan flop per macro. This makes the write and address logic that only reaches a macro observable. In ``scan_mode`` each macro's read data is replaced, ahead of the bank multiplexer and the header half select, by that macro's parity flop repeated over every bit. No unknown value then reaches a scan flop, and the read path behind the macros is controllable from the chains.

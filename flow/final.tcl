@@ -1,5 +1,5 @@
 set build $::env(FLOW_BUILD)
-set source_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$build/5_2_route.odb"}]
+set source_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$build/5_3_eco.odb"}]
 read_db $source_db
 source [file join [file dirname [info script]] corners.tcl]
 

@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts grt route final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts grt route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -84,9 +84,12 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 # ROUTING
 $(FLOW_BUILD)/5_1_grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/scan_hold.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/global_route.tcl flow/hold.tcl flow/setup_slack.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
+# The hold buffers are paid from the func setup slack, measured first in a session of its own.
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.stamp
+	ODB=$(FLOW_BUILD)/4_cts.odb SLACK_FILE=$(FLOW_BUILD)/4_cts_setup_slack.txt $(RUN_OPENROAD) \
+	  -log $(FLOW_BUILD)/4_cts_setup_slack.log flow/setup_slack.tcl || { rm -f $@; exit 1; }
 	$(call run_stage,$(RUN_OPENROAD),flow/global_route.tcl)
 
 $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
@@ -95,11 +98,22 @@ $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
 
+# The ECO on the routed database repairs hold in every mode and sizes cells on the failing setup paths, then
+# reroutes only the nets that changed.
+$(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/hold.tcl flow/setup_slack.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
+	ODB=$(FLOW_BUILD)/5_2_route.odb EXTRACT=1 SLACK_FILE=$(FLOW_BUILD)/5_2_route_setup_slack.txt $(RUN_OPENROAD) \
+	  -log $(FLOW_BUILD)/5_2_route_setup_slack.log flow/setup_slack.tcl || { rm -f $@; exit 1; }
+	$(call run_stage,$(RUN_OPENROAD),flow/eco.tcl)
+
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 
 # FINAL DATABASE AND GDS
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
