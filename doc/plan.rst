@@ -440,4 +440,4 @@ Each counterexample is a directed bench case. The cases are the duplicate in the
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The first pass to GDS has called for no RTL change so far: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold of the scan paths are settled in the flow, and the crossings are those the RTL already had, listed in the sign-off configuration. But the pass has not reached routed timing, and after global routing the ``func`` setup slack at SS is -138 ps before repair, on the ordering loop (``order.next_oldest``), where an RTL change may still be needed. The freeze is declared, naming its commit, once the routed timing is known. The RTL has not changed since commit 4f8a68a.
+The RTL is not frozen. The full pass has called for no change in scan, reset or crossings: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold repair are settled in the flow, and the crossings are those the RTL already had. It does call for a timing change in the ordering unit. After global routing the func setup slack at SS is -123 ps on the stream-pointer loop (``order.next_oldest``) and -129 ps on the grant's clearing of the sector-in bits (``order.in1``), and neither sizing nor threshold swaps moved the loop's worst slack. Splitting the grant's per-stream select into 16-slot groups gained about 30 ps at placement, which is not enough. The loop needs a change that takes the 256-slot fan-out of the stream grant out of the cycle without losing a line per cycle. The return ports' load enables (``ret0_valid``, ``ret1_valid`` to 256 flops each) also need a proper buffer tree or duplicated registers. The freeze is declared, naming its commit, once the routed timing closes. The RTL has not changed since commit 4f8a68a.

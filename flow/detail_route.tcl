@@ -4,16 +4,20 @@ source [file join [file dirname [info script]] corners.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # FILL
-# Decaps and fillers go in before detailed routing, so that the router sees their rails.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps and fillers go in before detailed routing, so that the router sees their rails. A gap takes a cell of
+# its neighbours' threshold implant. SLVT gaps get fillers only, since SLVT decaps leak most.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# The router runs on 12 threads, since nothing else of the flow runs beside it.
-set_thread_count 12
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+# The router runs on 14 threads, since nothing else of the flow runs beside it.
+set_thread_count 14
+detailed_route -droute_end_iter 64 \
   -output_drc $build/5_2_route_drc.rpt -verbose 1
 check_antennas
 

@@ -68,7 +68,7 @@ read_sdc constraints/func.sdc
 # which makes each timing update about thirty times faster on this block and overstates the misses by about 25
 # ps, so the repair works with that much margin. The count of changes is bounded to keep the reroute small.
 set sta_crpr_enabled 0
-repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -max_iterations 300
+repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -max_iterations 100
 set sta_crpr_enabled 1
 
 # LEGALIZE AND REROUTE
@@ -97,12 +97,15 @@ foreach net [$block getNets] {
 puts "nets rerouted: $touched"
 global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
 set_thread_count 12
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
 set_thread_count 8
 
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_antennas
