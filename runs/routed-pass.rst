@@ -39,6 +39,10 @@ own script (``flow/hold.tcl``, see the specification's Hold repair).
 Hold before global routing
 --------------------------
 
+.. image:: routed-pass-hold.png
+
+The hold-repaired database (``5_0_hold.odb``), die 247.5 x 165 um.
+
 ``5_1_grt.log``, on placement estimates::
 
    scan mode hold, round 0: 2172 endpoints below 15 ps
@@ -135,9 +139,28 @@ Detailed routing
 
 With every region still holding violations, each further iteration would take about 40 minutes and remove about
 a tenth of them, so we stopped the run. The global route had used 46% of M2 and 47% of M3 under a uniform
-adjustment of 0.25, and M2 and M3 also carry the cells' pin access. The global route now keeps 0.6 of M2, 0.45
-of M3 and 0.2 of M4 to M7 free, and the hold repair is a stage of its own (``5_0_hold.odb``), so that the global
-route can be run again without it.
+adjustment of 0.25, and M2 and M3 also carry the cells' pin access. The hold repair is now a stage of its own
+(``5_0_hold.odb``, 20 minutes), so that the global route can be run again without it. With adjustments of 0.6
+on M2, 0.45 on M3 and 0.2 above, the global route was still removing overflow after 21 extra iterations (about
+1.5 minutes each, against 10 iterations in all with 0.25), and we stopped it. The stage now uses 0.45, 0.35 and
+0.2. ``5_1_grt.log``::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              512683        253916           49.53%             0 /  0 /  0
+   M3              806795        398643           49.41%             0 /  0 /  0
+   M4              753863        312759           41.49%             0 /  0 /  0
+   M5              846487        347161           41.01%             0 /  0 /  0
+   M6              753561        239344           31.76%             0 /  0 /  0
+   M7              809667        201947           24.94%             0 /  0 /  0
+   Total          4483056       1753770           39.12%             0 /  0 /  0
+
+   worst slack max -252.2
+   tns max -135313.4
+   worst slack min -18.3
+
+The demand on M2 fell by 23% and on M3 by 13%. Setup on global-routing parasitics got worse on one write-bus bit
+(``wd_in[141]`` of all four half-1 macros, -252 ps) and on the ordering loop (-152 ps), and the worst hold
+improved to -18 ps at the data macros' ``wd_in``.
 
 Not run or not reached
 ----------------------

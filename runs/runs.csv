@@ -6,3 +6,4 @@ stream-lookup,81e9726,placement with repair,6,75086,23499 (59%),-0.087,-38.1,-0.
 credit,4f8a68a,placement with repair,6,75108,23481 (59%),-0.013,-0.29,-0.0003,,,credit.rst
 full-pass,4f8a68a (flow a11498b and later),global route before timing repair,6,75108,,-0.138,-133.0,,0,,full-pass.rst
 routed-pass,4f8a68a (flow 393e64e),global route after hold repair,6,75108,24037 (60%),-0.149,-166.7,-0.064,0,,routed-pass.rst
+routed-pass,4f8a68a (flow b84402b and later),global route with M2 0.45 and M3 0.35 adjustments,6,75108,24020 (60%),-0.252,-135.3,-0.018,0,,routed-pass.rst

@@ -64,7 +64,7 @@ rumur (Debian package `rumur`).
 | `make ci` | lock, design, bench, mutants and coverage; synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place scan cts grt route final gds` | the flow stages, each with its checkpoint in `build/flow/` |
+| `make synth floorplan place scan cts hold grt route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
 | `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
