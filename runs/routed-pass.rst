@@ -165,4 +165,8 @@ improved to -18 ps at the data macros' ``wd_in``.
 Not run or not reached
 ----------------------
 
-- Sign-off on the routed design, the views and the own checks on the final netlist.
+- Detailed routing of the second global route was started at 12:12 on 14 threads and has no result in this
+  record.
+- The ECO stage, the final database, the GDS of the routed design, ``make signoff`` on it, the views and the
+  own checks on the final netlist have not run.
+- The 16-slot grant was not carried through clock trees or routing.

@@ -11,13 +11,14 @@ The picture is the design after clock tree synthesis at 6 streams (`runs/full-pa
 
 ## Status
 
-The RTL is not frozen; it has not changed since commit 4f8a68a. The flow runs from synthesis through scan
-stitching, clock trees, hold repair and global routing, detailed routing, an ECO stage on the routed database,
-fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the whole sign-off and the
-project's own checks. The block is not signed off. In the routed pass (`runs/routed-pass.rst`) global routing
-had no overflow, but func setup at SS on its parasitics is -149 ps (write data into the data macros) and -123 ps
-on the ordering loop, and hold at FF is -64 ps at the header macro. The ordering loop needs an RTL change
-before the freeze. Open items are listed in `signoff/pending`.
+The block is not signed off and the RTL is not frozen. The flow runs from synthesis through scan stitching,
+clock trees, hold repair, global and detailed routing, an ECO stage on the routed database, fill and GDS
+(`make gds`), and `make signoff` rebuilds every result and runs the whole sign-off and the project's own checks.
+The routed pass (`runs/routed-pass.rst`, RTL of commit 4f8a68a) has reached global routing with no overflow, but
+func setup at SS on its parasitics is -252 ps on one write-bus bit into the data macros and -152 ps on the
+ordering loop, and hold at FF is -18 ps. Detailed routing of the first global route did not converge (13,311
+violations after three 40-minute iterations), and the sign-off of a routed database has not run. The ordering
+loop needs an RTL change before the freeze. Open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -25,7 +26,7 @@ before the freeze. Open items are listed in `signoff/pending`.
 |---|---|---|---|
 | release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL 4f8a68a |
 | release latency without contention | at most 8 cycles | 5 cycles on the RTL; 5 cycles on the clock tree netlist (`make latency-sim`) | `test=latency`; not yet on the final netlist |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | not yet signed off on the routed database. `func` on global-routing parasitics after hold repair: setup -148.9 ps at SS (TNS -167 ns), hold -63.6 ps at FF | `runs/routed-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | not signed off on a routed database. `func` on global-routing parasitics after hold repair: setup -252.2 ps at SS (TNS -135 ns), hold -18.3 ps at FF | `runs/routed-pass.rst` |
 | SLVT share of cells | at most 32% | 13.2% of standard cells (`make slvt-share` on the clock tree database) | not yet on the final netlist |
 | skew within `clk`, also in shift | at most 80 ps | not measured with parasitics. Placement estimates at SS after the tree: flops 350 to 421 ps (71 ps), macros up to 447 ps | `runs/full-pass.rst` |
 | idle standard-cell power | at most 15% of full load | not measured: `make idle-power` needs the final netlist's activity and parasitics | |
