@@ -74,6 +74,39 @@ module rob_order #(
     end
   endfunction
 
+  // GROUP FUNCTIONS
+  function [15:0] group_any;
+    input [SLOTS-1:0] value;
+    integer group;
+    begin
+      for (group = 0; group < 16; group = group + 1) begin
+        group_any[group] = |value[16*group +: 16];
+      end
+    end
+  endfunction
+
+  function [SLOTS-1:0] group_prefix;
+    input [SLOTS-1:0] value;
+    integer level;
+    begin
+      group_prefix = value;
+      for (level = 0; level < 4; level = level + 1) begin
+        group_prefix = group_prefix | ((group_prefix << (1 << level)) & {16{16'hFFFF << (1 << level)}});
+      end
+    end
+  endfunction
+
+  function [15:0] prefix16;
+    input [15:0] value;
+    integer level;
+    begin
+      prefix16 = value;
+      for (level = 0; level < 4; level = level + 1) begin
+        prefix16 = prefix16 | (prefix16 << (1 << level));
+      end
+    end
+  endfunction
+
   // SLOT DECODE FUNCTIONS
   // Two 16-line decoders on the index halves and one AND per slot.
   function [SLOTS-1:0] spread16;
@@ -189,6 +222,20 @@ module rob_order #(
   assign grant_index[6] = |(grant_hit & {2{{64{1'b1}}, 64'd0}});
   assign grant_index[7] = |(grant_hit & {{128{1'b1}}, 128'd0});
 
+  // GRANT BY GROUP
+  // The stream pointers take their grant from the same search split into 16 groups of 16 slots, not from
+  // grant_hit, so that each stream's OR within a group runs beside the prefix across the groups. An OR of
+  // grant_hit over each mask, after the full search, missed the clk period after global routing.
+  wire [SLOTS-1:0] high_release      = releasable & upper;
+  wire [SLOTS-1:0] high_local        = group_prefix(high_release);
+  wire [SLOTS-1:0] low_local         = group_prefix(releasable);
+  wire [SLOTS-1:0] high_first        = high_release & ~({high_local[SLOTS-2:0], 1'b0} & {16{16'hFFFE}});
+  wire [SLOTS-1:0] low_first         = releasable & ~upper & ~({low_local[SLOTS-2:0], 1'b0} & {16{16'hFFFE}});
+  wire [15:0]      high_group_prefix = prefix16(group_any(high_release));
+  wire [15:0]      low_group_prefix  = prefix16(group_any(releasable));
+  wire [15:0]      high_group_clear  = ~{high_group_prefix[14:0], 1'b0};
+  wire [15:0]      low_group_clear   = ~({low_group_prefix[14:0], 1'b0} | {16{high_group_prefix[15]}});
+
   // STREAM POINTERS
   // When a stream's oldest is granted, next moves up and the new next is the first pending slot that is
   // neither, found from registered state. The request entering this cycle is the stream's youngest and
@@ -217,9 +264,11 @@ module rob_order #(
       wire [SLOTS-1:0] scan_high_before = {high_scan[SLOTS-2:0], 1'b0};
       wire [SLOTS-1:0] scan_low_before  = {low_scan[SLOTS-2:0], 1'b0};
       wire [SLOTS-1:0] third = candidate & ((upper & ~scan_high_before) | (~upper & ~({SLOTS{scan_any_high}} | scan_low_before)));
+      wire [15:0]      high_owned = group_any(high_first & mask) & high_group_clear;
+      wire [15:0]      low_owned  = group_any(low_first & mask) & low_group_clear;
 
       assign third_valid[s]        = low_scan[SLOTS-1];
-      assign oldest_granted[s]     = |(grant_hit & mask);
+      assign oldest_granted[s]     = credit_ok & (|high_owned | |low_owned);
       assign third_merge[(s+1)*SLOTS +: SLOTS]   = third_merge[s*SLOTS +: SLOTS] | third;
       assign granted_merge[(s+1)*SLOTS +: SLOTS] = granted_merge[s*SLOTS +: SLOTS] | (mask & {SLOTS{oldest_granted[s]}});
       assign alloc_join[s]         = alloc_valid & ~alloc_bypass & (alloc_stream == s);
