@@ -47,7 +47,7 @@ Each slot holds busy, two seen bits (sector accepted into staging), two sector-i
 
 A line is releasable when its slot is busy, both sector-in bits are set, and it carries bypass or is its stream's oldest. The grant is one circular find-first over the 256 releasable bits, starting at the allocation pointer so that the search runs in age order, and it is taken only with a credit of the output queue. At the grant edge the slot's mask bit, sector-in bits and bypass bit are cleared, so it cannot be granted twice. Its seen bits are cleared with busy. The slot stays busy one more cycle, until its data and header reads have been issued, so a new allocation can never write the header being read.
 
-When a stream's oldest is granted, next moves into oldest and a new next is found by a find-first over the stream's mask from the allocation pointer, leaving out the old oldest and next. This search works from registered state, in parallel with the grant, so the select-and-clear loop holds only one 256-bit priority select. The slot allocated to the stream in the same cycle is the stream's youngest, and it is a candidate too. It fills whichever pointer is empty after the shift, which a stream with one or two pending slots meets every few cycles.
+When a stream's oldest is granted, next moves into oldest and a new next is found by a find-first over the stream's mask from the allocation pointer, leaving out the old oldest and next. This search works from registered state, in parallel with the grant, so the select-and-clear loop holds only one 256-bit priority select. Whether a stream's oldest is granted is not taken from the one-hot grant but from the same age search split into 16 groups of 16 slots. Each stream's OR inside a group then runs beside the prefix across the groups, and only a 16-wide select follows it. The split is a restructuring of combinational logic, proved equal to the flat form with every register cut. The slot allocated to the stream in the same cycle is the stream's youngest, and it is a candidate too. It fills whichever pointer is empty after the shift, which a stream with one or two pending slots meets every few cycles.
 
 The return check accepts a sector only when its slot is busy and has not seen that sector. The seen bits are kept until the slot is freed, one cycle after the grant, so a copy checked in the read cycle is dropped as a duplicate and never enters a slot that is about to be freed.
 
