@@ -440,4 +440,4 @@ Each counterexample is a directed bench case. The cases are the duplicate in the
 RTL freeze
 ----------
 
-The RTL is not frozen. The full pass has called for no change in scan, reset or crossings: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold repair are settled in the flow, and the crossings are those the RTL already had. It does call for a timing change in the ordering unit. After global routing the func setup slack at SS is -123 ps on the stream-pointer loop (``order.next_oldest``) and -129 ps on the grant's clearing of the sector-in bits (``order.in1``), and neither sizing nor threshold swaps moved the loop's worst slack. Splitting the grant's per-stream select into 16-slot groups gained about 30 ps at placement, which is not enough. The loop needs a change that takes the 256-slot fan-out of the stream grant out of the cycle without losing a line per cycle. The return ports' load enables (``ret0_valid``, ``ret1_valid`` to 256 flops each) also need a proper buffer tree or duplicated registers. The freeze is declared, naming its commit, once the routed timing closes. The RTL has not changed since commit 4f8a68a.
+The RTL is not frozen. The full pass has called for no change in scan, reset or crossings: the scan chains, lockup latches, clock trees, the latency of the ``cfg_clk`` tree and the hold repair are settled in the flow, and the crossings are those the RTL already had. It does call for a timing change in the ordering unit. After global routing the func setup slack at SS is -123 ps on the stream-pointer loop (``order.next_oldest``) and -129 ps on the grant's clearing of the sector-in bits (``order.in1``), and neither sizing nor threshold swaps moved the loop's worst slack. Splitting the grant's per-stream select into 16-slot groups, which is now in the RTL (commit c064f58, proved equal to the flat select), gained about 30 ps at placement, which is not enough. The loop needs a change that takes the 256-slot fan-out of the stream grant out of the cycle without losing a line per cycle. The return ports' load enables (``ret0_valid``, ``ret1_valid`` to 256 flops each) also need a proper buffer tree or duplicated registers. The freeze is declared, naming its commit, once the routed timing closes. The routed pass so far ran on the RTL of commit 4f8a68a.

@@ -18,7 +18,9 @@ The routed pass (`runs/routed-pass.rst`, RTL of commit 4f8a68a) has reached glob
 func setup at SS on its parasitics is -252 ps on one write-bus bit into the data macros and -152 ps on the
 ordering loop, and hold at FF is -18 ps. Detailed routing of the first global route did not converge (13,311
 violations after three 40-minute iterations), and the sign-off of a routed database has not run. The ordering
-loop needs an RTL change before the freeze. Open items are listed in `signoff/pending`.
+loop needs a further RTL change before the freeze. Since that pass the ordering unit's stream grant is found by
+16-slot groups (commit c064f58, proved equal to the flat search), which gained about 30 ps at placement. Open
+items are listed in `signoff/pending`.
 
 ## Targets
 
