@@ -165,8 +165,23 @@ improved to -18 ps at the data macros' ``wd_in``.
 Not run or not reached
 ----------------------
 
-- Detailed routing of the second global route was started at 12:12 on 14 threads and has no result in this
-  record.
+- Detailed routing of the second global route (14 threads) had not finished its first iteration when this record
+  was written. At the same points of iteration 0 it was faster and had fewer violations than the first:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - iteration 0
+       - first global route (0.25), 12 threads
+       - second global route (0.45, 0.35, 0.2), 14 threads
+     * - 30%
+       - 12,338 violations, 9 min 22 s
+       - 8,435 violations, 6 min 10 s
+     * - 50%
+       - 12,338 violations, 16 min 26 s
+       - 8,435 violations, 12 min 1 s
+
+  At 60% the second had 16,414 violations after 15 min 45 s; the first had 23,881 at 70% after 25 min 27 s.
 - The ECO stage, the final database, the GDS of the routed design, ``make signoff`` on it, the views and the
   own checks on the final netlist have not run.
 - The 16-slot grant was not carried through clock trees or routing.
