@@ -3,7 +3,12 @@ read_db $build/5_2_route.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 read_setup_slack $build/5_2_route_setup_slack.txt
+source [file join [file dirname [info script]] trim_rails.tcl]
 set block [ord::get_db_block]
+
+# RAILS
+# The grid's M1 and M2 rails are cut back from the macros before the router's last pass sees them.
+trim_rails_at_macros 1.0
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -50,7 +55,10 @@ puts "hold buffers from earlier stages: $::hold_buffer_count"
 
 # HOLD IN EVERY MODE
 # The test modes are read first and func last, as in the global-route stage. One round per mode, on the
-# extracted parasitics, with a margin of 5 ps.
+# extracted parasitics, with a margin of 5 ps. The setup slack that pays for each buffer was measured on the
+# routed and extracted wires, so the reserve kept against estimation error falls from 40 ps to 5 ps here:
+# the return-data port registers have 52 to 59 ps of setup and up to 25 ps of hold to find at the fast corner.
+set ::setup_reserve_ps 5
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 repair_mode_hold shift 5 1 ""
@@ -69,7 +77,7 @@ repair_mode_hold func 5 1 ""
 # stage.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_case_analysis [get_pins mbist.running_reg/QN]
-repair_design
+repair_design -slew_margin 10
 read_sdc constraints/func.sdc
 
 # SETUP BY SIZING
@@ -78,6 +86,20 @@ read_sdc constraints/func.sdc
 # ps, so the repair works with that much margin. The count of changes is bounded to keep the reroute small.
 set sta_crpr_enabled 0
 repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -max_iterations 100
+
+# MBIST SETUP BY SIZING
+# With the mbist SDC's case analysis, the MBIST clock gate's enable is constant and OpenSTA passes no clock
+# through it, so the flow saw none of the MBIST registers' paths that sign-off times (-339.8 ps on the write
+# data into the data macros, through a chain of eleven slew buffers that placement's repair strung along the
+# die). With the case on the controller's running flop lifted, both the functional and the MBIST sources of
+# the macro inputs are timed, and the same bounded sizing and threshold repair runs on them. Rebuffering
+# (unbuffer, buffer) fails on the routed database here (RSZ-0075 on every driver), so it is not asked for.
+read_sdc constraints/mbist.sdc
+unset_case_analysis [get_pins mbist.running_reg/QN]
+report_worst_slack -max -digits 1
+repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -max_iterations 100
+report_worst_slack -max -digits 1
+read_sdc constraints/func.sdc
 set sta_crpr_enabled 1
 
 # LEGALIZE AND REROUTE

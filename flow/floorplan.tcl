@@ -130,6 +130,10 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 close $bumps
 
+# The rows are cut 2 um short of every macro before the grid is built, so that the M1 and M2 followpins end
+# there too. Built over whole rows, they crossed every macro's M1 to M4 obstruction.
+cut_rows -halo_width_x 2 -halo_width_y 2
+
 # M9 and M8 straps run in groups of four under the bump columns and rows. Under each 16 um pad VDD lies 6 um
 # and VSS 2 um either side of its centre, so every bump has two straps of its own rail under it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

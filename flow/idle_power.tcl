@@ -21,6 +21,33 @@ read_sdc $views/kiviuq_rob_func.sdc
 # The extraction rules hold one process corner, so the slow file serves every corner.
 read_spef $views/kiviuq_rob_slow.spef
 
+# PIN NAMES
+# The dumps name nets, and read_vcd annotates pins only, which the net names are for the ports alone. Each
+# dump is copied with every net's cell pins as aliases of the net (tb/netlist/vcd_pins.py).
+set pin_map $views/scratch/pin_map.tsv
+set map [open $pin_map w]
+foreach net [get_nets *] {
+  set names {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    lappend names [get_full_name $pin]
+  }
+  if {[llength $names]} {
+    puts $map [join [concat [list [string map {\\ ""} [get_full_name $net]]] $names] \t]
+  }
+}
+close $map
+foreach run {idle workload} {
+  set vcd_env [string toupper $run]_VCD
+  set pin_vcd $views/scratch/${run}_pins.vcd
+  if {[catch {exec python3 [file join [file dirname [info script]] .. tb netlist vcd_pins.py] $pin_map \
+      $::env($vcd_env) $pin_vcd $scope} message]} {
+    puts "vcd_pins.py failed on the $run dump: $message"
+    exit 1
+  }
+  puts $message
+  set pin_vcds($run) $pin_vcd
+}
+
 # POWER BY RUN
 # Standard-cell power is the design's total less the macros (and pads, of which there are none). Both runs are
 # read into one session, and the second file annotates every pin that the first did.
@@ -45,8 +72,8 @@ proc run_power {run vcd scope} {
   return [list $annotated $unannotated [expr {1e3 * ($total - $macro - $pad)}] [expr {1e3 * $macro}]]
 }
 
-lassign [run_power workload $::env(WORKLOAD_VCD) $scope] workload_annotated workload_unannotated workload_mw workload_macro_mw
-lassign [run_power idle $::env(IDLE_VCD) $scope] idle_annotated idle_unannotated idle_mw idle_macro_mw
+lassign [run_power workload $pin_vcds(workload) $scope] workload_annotated workload_unannotated workload_mw workload_macro_mw
+lassign [run_power idle $pin_vcds(idle) $scope] idle_annotated idle_unannotated idle_mw idle_macro_mw
 set ratio_pct [expr {100.0 * $idle_mw / $workload_mw}]
 
 # FIGURES
