@@ -29,17 +29,22 @@ early: $(BUILD)/flow/3_place.odb
 ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
-# Every result is rebuilt from the committed files, then every sign-off check runs, then the project's own
-# checks of the final database and netlist. All of them run even when one fails.
+# Every result is rebuilt from the committed files, then every sign-off check runs and, beside it, the
+# project's own checks of the final database and netlist, one after another, logged to own_checks.log. All of
+# them run even when one fails. The sign-off's timing audits take about an hour a mode on this block, which
+# the own checks fit into.
 OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml views
+	@mkdir -p $(BUILD)
 	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	wait $$own || { status=1; echo "own checks failed, see $(BUILD)/own_checks.log"; }; \
+	grep -E "^(make: \*\*\*|[a-z_]+ = )" $(BUILD)/own_checks.log; \
 	exit $$status
 
 clean:
