@@ -107,14 +107,12 @@ $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
 
-# The ECO on the routed database repairs hold in every mode and sizes cells on the failing setup paths, then
-# reroutes only the nets that changed.
+# The ECO on the routed database swaps threshold flavours on the failing setup paths and cuts the grid's rails
+# back from the macros; it changes no routed wire (see flow/eco.tcl).
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/extraction.tcl flow/hold.tcl flow/setup_slack.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/eco.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
-	ODB=$(FLOW_BUILD)/5_2_route.odb EXTRACT=1 SLACK_FILE=$(FLOW_BUILD)/5_2_route_setup_slack.txt $(RUN_OPENROAD) \
-	  -log $(FLOW_BUILD)/5_2_route_setup_slack.log flow/setup_slack.tcl || { rm -f $@; exit 1; }
 	$(call run_stage,$(RUN_OPENROAD),flow/eco.tcl)
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
