@@ -21,7 +21,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set ::clock_tree_built 1
 
 # PARASITICS
-# The routed wires are extracted with the platform's rules, as sign-off extracts them.
+# The routed wires are extracted with the platform's rules, as sign-off extracts them. The file is kept: the
+# resizer drops the parasitics of every net on a cell it swaps, and with no estimate to fall back on it then
+# times those nets without wires, so its own figures after the first swaps are too good. The wires do not
+# change here, so reading the file again restores them.
+set ::keep_spef $build/5_3_eco_rcx.spef
 source [file join [file dirname [info script]] extraction.tcl]
 
 proc outline {master} {
@@ -61,6 +65,65 @@ unset_case_analysis [get_pins mbist.running_reg/QN]
 report_worst_slack -max -digits 1
 repair_timing -setup -sequence vt_swap -skip_last_gasp -max_iterations 100
 report_worst_slack -max -digits 1
+
+# HOLD AFTER THE SWAPS
+# Faster flavours on a setup path also speed its shortest paths, and at FF the data macros' write data then
+# missed hold by up to 38 ps. With the parasitics read again, each swapped cell on a path that misses hold
+# in func or mbist gets its first flavour back, unless the setup slack through it would then fall below zero.
+# Pessimism removal stays off, which overstates both the hold misses and the setup cost of each revert.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::keep_spef
+}
+proc revert_for_hold {label} {
+  global block masters_before
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set candidates {}
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set term [sta::sta_to_db_pin [get_property $point pin]]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      set name [$inst getName]
+      if {[dict exists $candidates $name]} continue
+      if {[[dict get $masters_before $name] getName] ne [[$inst getMaster] getName]} {
+        dict set candidates $name $inst
+      }
+    }
+  }
+  set reverted 0
+  set kept 0
+  dict for {name inst} $candidates {
+    set swapped [$inst getMaster]
+    $inst swapMaster [dict get $masters_before $name]
+    set worst ""
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      set slack [get_property [get_pins -quiet "$name/[[$term getMTerm] getName]"] slack_max]
+      if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < 0} {
+      $inst swapMaster $swapped
+      incr kept
+    } else {
+      incr reverted
+    }
+  }
+  puts "$label hold: [llength $ends] endpoints below 0 ps, [dict size $candidates] swapped cells on them, $reverted reverted, $kept kept for setup"
+}
+read_sdc constraints/func.sdc
+report_worst_slack -min -digits 1
+revert_for_hold func
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+read_sdc constraints/mbist.sdc
+unset_case_analysis [get_pins mbist.running_reg/QN]
+report_worst_slack -min -digits 1
+revert_for_hold mbist
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+file delete $::keep_spef
 set sta_crpr_enabled 1
 
 # THE ROUTING STANDS
