@@ -35,13 +35,15 @@ ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early
 # the own checks fit into.
 OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. make does not hand
+# its -o options to the own checks' make: give them again in OWN_MAKE_ARGS.
+OWN_MAKE_ARGS ?=
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml views
 	@mkdir -p $(BUILD)
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_MAKE_ARGS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "own checks failed, see $(BUILD)/own_checks.log"; }; \
 	grep -E "^(make: \*\*\*|[a-z_]+ = )" $(BUILD)/own_checks.log; \

@@ -1,19 +1,18 @@
 set build $::env(FLOW_BUILD)
 read_db $build/5_2_route.odb
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] trim_rails.tcl]
 set block [ord::get_db_block]
 
 # METAL-FREE ECO
 # This stage changes nothing that the router drew. A routed ECO (hold buffers, slew buffers and sizing, with
 # an incremental reroute of the 1,346 nets that changed) was run on this database first: the router's first
 # pass over it counted 3.7 million violations, left 16,963 nets unconnected and crashed (runs/eco-pass.rst).
-# Until that is understood the ECO only swaps threshold flavours, whose cells have the same outline and pins,
-# and cuts back the grid's rails, so the routed signal wires stand as they are. Hold buffers and slew buffers
-# need new wires, so the hold and slew misses of the routed database stay open.
-
-# RAILS
-trim_rails_at_macros 1.0
+# Until that is understood the ECO only swaps threshold flavours, whose cells have the same outline and pins.
+# Hold buffers and slew buffers need new wires, so the hold and slew misses of the routed database stay open.
+# This session chooses the swaps and writes them to 5_3_eco_swaps.tsv. The resizer needs the global router
+# set up for its swaps, and the router then takes the wires off every net on a swapped cell (2,792 nets were
+# open in the GDS of a database written from such a session), so flow/eco_apply.tcl makes the swaps on the
+# routed database in a session of its own, where they keep every wire.
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -28,13 +27,6 @@ set ::clock_tree_built 1
 set ::keep_spef $build/5_3_eco_rcx.spef
 source [file join [file dirname [info script]] extraction.tcl]
 
-proc outline {master} {
-  set pins {}
-  foreach term [$master getMTerms] {
-    lappend pins [$term getName]
-  }
-  return [list [$master getWidth] [$master getHeight] [lsort $pins]]
-}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
@@ -126,28 +118,15 @@ report_worst_slack -max -digits 1
 file delete $::keep_spef
 set sta_crpr_enabled 1
 
-# THE ROUTING STANDS
-# Every changed cell must keep its outline and pin names, or the stage fails.
+# SWAP LIST
+set file [open $build/5_3_eco_swaps.tsv w]
 set swapped 0
 foreach inst [$block getInsts] {
   set before [dict get $masters_before [$inst getName]]
   set after [$inst getMaster]
   if {[$before getName] eq [$after getName]} continue
-  if {[outline $before] ne [outline $after]} {
-    puts "[$inst getName]: [$before getName] became [$after getName], whose outline or pins differ"
-    exit 1
-  }
+  puts $file "[$inst getName]\t[$before getName]\t[$after getName]"
   incr swapped
 }
-puts "cells swapped to another threshold flavour: $swapped"
-
-write_db $build/5_3_eco.odb
-
-# REPORT
-read_sdc constraints/func.sdc
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 1
-report_checks -path_delay min -corner fast -group_path_count 20 -format end -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+close $file
+puts "cells to swap to another threshold flavour: $swapped"

@@ -108,12 +108,14 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
 
 # The ECO on the routed database swaps threshold flavours on the failing setup paths and cuts the grid's rails
-# back from the macros; it changes no routed wire (see flow/eco.tcl).
+# back from the macros; it changes no routed wire. flow/eco.tcl chooses the swaps, flow/eco_apply.tcl makes
+# them on the routed database.
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/eco.tcl flow/eco_apply.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
-	$(call run_stage,$(RUN_OPENROAD),flow/eco.tcl)
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco_choose.log flow/eco.tcl || { rm -f $@; exit 1; }
+	$(call run_stage,$(RUN_OPENROAD),flow/eco_apply.tcl)
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
