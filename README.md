@@ -5,39 +5,43 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Globally routed database](runs/freeze-pass-grt.png)
+![Final database](runs/eco-pass-final.png)
 
-The picture is the frozen design after global routing at 6 streams (`runs/freeze-pass.rst`), die 260.0 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of the frozen design at 6 streams (`runs/eco-pass.rst`, power nets hidden), die 260.0 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
 The RTL is frozen at commit 1ca93a2 (merged as c064f58); later RTL changes need a reason from a report, a review
 or a failing test. The block is not signed off. The flow runs from synthesis through scan stitching, clock
 trees, hold repair, global routing with setup repair, detailed routing, an ECO stage on the routed database,
-fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the whole sign-off and the project's
-own checks. The freeze pass (`runs/freeze-pass.rst`) routed the design with no router violation after
-eight iterations (2 h 20 min). `signoff run` on a copy of the routed database before the ECO passes the checks
-lock, size, placement, structure, design, coverage, crossings, equiv, bench, rtl, gatesim, mutants, macros, lvs,
-drc, antenna, grid, parasitics and corners, and misses setup (func -61.3 ps, mbist -339.8 ps),
-hold (-41.0 ps at the scan ports), slew and routing (18 shorts of an M2 supply rail with macro obstructions). The
-power and IR checks do not run on the locked limits. The ECO's router was killed for lack of memory, so `make
-signoff` has not run on the frozen design. Open items are listed in `signoff/pending`.
+fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the whole sign-off with the
+project's own checks beside it. The frozen design was routed with no router violation (`runs/freeze-pass.rst`),
+and `make signoff` has run end to end on it after the ECO (`runs/eco-pass.rst`; the routed database was kept
+with `make -o`, since a rebuild from the hold stage takes about five hours). The ECO swaps threshold flavours
+only and changes no wire: a routed ECO with hold and slew buffers failed in detailed routing. That run passes lock, rebuilt, size, design,
+placement, structure, bench, coverage, crossings, equiv, rtl, gatesim, macros, parasitics, corners, mutants,
+lvs, grid, drc and routing, and func setup at every corner; it misses mbist setup (-26.3 ps), hold at the
+return data and `scan_in` ports (-19.8 and -40.7 ps at FF), slew (229 pins at SS) and clock skew (118.9 ps).
+The power and IR checks do not run on the locked limits. The timing audits (sdc, constrained, exceptions,
+clocks) had not finished when this was written.
+Open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s | `test=workload`, RTL 4f8a68a |
-| release latency without contention | at most 8 cycles | 5 cycles on the RTL and on the routed netlist (`make latency-sim`) | `test=latency`, `runs/freeze-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | missed on the routed database before the ECO (`signoff run` on a copy): func setup -61.3 ps at SS, mbist setup -339.8 ps at SS, func hold -20.1 ps and shift hold -41.0 ps at FF | `runs/freeze-pass.rst` |
-| SLVT share of cells | at most 32% | 14.18% of 83,493 standard cells on the routed database (`make slvt-share`) | `runs/freeze-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | missed: 118.4 ps at SS in func and shift on the routed database before the ECO (flops 339 to 458 ps) | `make clock-skew`, `runs/freeze-pass.rst` |
-| idle standard-cell power | at most 15% of full load | not measured: the idle VCD annotated 1,240 of 316,790 pins | `make idle-power`, `runs/freeze-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's ir check stops on the locked header macro power of 0.0 mW | `signoff/pending` |
-| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops (8,991 scan flops); shift simulation passes all 16 on the routed netlist | `make scan-chains`, `make scan-sim`, `runs/freeze-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the routed netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim`, `runs/freeze-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench, frozen RTL) | `make signoff`, `runs/eco-pass.rst` |
+| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/eco-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | func setup met at SS, TT and FF; missed: mbist setup -26.3 ps at SS (5 endpoints), hold at FF -19.8 ps in func and tap (return data ports, 159 endpoints) and -40.7 ps in shift and capture (`scan_in` ports, 166 endpoints) | `make signoff`, `runs/eco-pass.rst` |
+| slew at every pin | at most 0.32 ns | missed: 229 pins over at SS (worst 0.406 ns), 35 at TT, 37 at FF | `make signoff`, `runs/eco-pass.rst` |
+| SLVT share of cells | at most 32% | 15.32% of 83,493 standard cells (`make slvt-share`) | `make signoff`, `runs/eco-pass.rst` |
+| skew within `clk`, also in shift | at most 80 ps | missed: 118.9 ps at SS in func and shift (flops 339.2 to 458.1 ps) | `make clock-skew` in `make signoff`, `runs/eco-pass.rst` |
+| idle standard-cell power | at most 15% of full load | 9.41% (3.51 mW idle, 37.31 mW workload, TT; 315,573 of 316,790 pins annotated) | `make idle-power` in `make signoff`, `runs/eco-pass.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's power and ir checks stop on the locked header macro power of 0.0 mW | `signoff/pending` |
+| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/eco-pass.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/eco-pass.rst` |
 | cells as placed | about 52,000 | 75,361 synthesized at the frozen RTL (6 streams); missed by about 45%, see the specification's Stream count | `runs/freeze-pass.rst` |
-| utilization at RTL freeze | 54% | 54.3% on the routed database of the frozen RTL, die 260.0 x 173.34 um: 11,069.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 260.78 x 173.85 um | `make area-report` on the routed database (before the ECO), `runs/freeze-pass.rst` |
+| utilization at RTL freeze | 54% | 54.3% on the final database, die 260.0 x 173.34 um: 11,069.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 260.78 x 173.85 um | `make area-report` in `make signoff`, `runs/eco-pass.rst` |
 
 ## Layout of the repository
 
@@ -75,6 +79,6 @@ rumur (Debian package `rumur`).
 | `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
-| `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, then the own checks above |
+| `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
 `build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes but takes longer: one full `.ci/run` with an empty HOME took about 50 minutes, most of it synthesis and placement of the full block on 8 threads.
