@@ -137,6 +137,25 @@ late clock is why those registers need 150 ps of hold delay behind the ``ret0_da
 on ``ret0_data[78]``), which leaves their setup at 52 to 59 ps. The tree has to be rebuilt with that branch
 driven from near its leaves; that needs a new run from the clock-tree stage.
 
+Three trial trees were built from the freeze pass's scan database (``3_scan.odb``, in folders of their own) and
+measured with ``flow/clock_skew.tcl``'s method on placement estimates instead of extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - skew within ``clk`` at SS, placement estimates
+   * - as built (``4_cts.odb`` of the freeze pass)
+     - 91.1 ps (registers alone 76.5 ps; the header macro's clock pins are latest at 450.4 ps); the same tree
+       read 118.9 ps on the extracted wires of the final database
+   * - ``-obstruction_aware -balance_levels``
+     - the same database byte for byte: the first option is obsolete (CTS-0128), the second changed nothing
+   * - ``-sink_clustering_max_diameter 40 -sink_clustering_size 16``
+     - 160.6 ps (registers 114.6 ps), with 102 buffers on the register tree instead of 169
+
+So the stock options do not mend the south branch; it needs a trunk of the flow's own, or the branch's buffer
+placed among its leaves.
+
 Sign-off
 --------
 
