@@ -345,12 +345,12 @@ Port budgets
 The release port is the tightest, because ``rel_ready`` must reach 544 enable pins in 551 ps. The head register is placed against the north edge, beside the release pins, to keep the ``rel_ready`` buffer tree short. Hold at the port registers, with a minimum external delay of 0, is met with hold buffers at the fast corner.
 
 Hold repair
-   Hold is repaired by the flow's own script (``flow/hold.tcl``), not by ``repair_timing -hold``, which on this block weighed every path through the shared reset and scan enable nets, stalled, and undid whole passes while the ordering loop missed setup. Each endpoint short of hold gets a delay cell (``HB1xp67`` to ``HB4xp67``, chosen by the deficit at FF) in front of its pin, mode by mode: shift, capture and mbist first, func last, because the SDCs accumulate in one session and func cuts the ``SI`` paths that shift times. A cell's delay at SS (27 to 65 ps with the derate) is paid from the func setup slack of the pin it goes in front of, which a session of its own measures first (``flow/setup_slack.tcl``), because the test modes run the clocks at 100 MHz and cannot tell what a cell costs at speed. At least 40 ps of that slack must remain. Where the endpoint cannot pay, the cell goes further back on the short path, on the gate input with the least hold slack, up to four gates back. At a return port's input register this is the data branch, away from the valid's fan-out to the 256 load enables, whose setup slack is small. The hold stage before global routing repairs on placement estimates with a 10 ps margin, and the ECO on the routed database repairs what remains on extracted parasitics with a 5 ps margin.
+   Hold is repaired by the flow's own script (``flow/hold.tcl``), not by ``repair_timing -hold``, which on this block weighed every path through the shared reset and scan enable nets, stalled, and undid whole passes while the ordering loop missed setup. Each endpoint short of hold gets a delay cell (``HB1xp67`` to ``HB4xp67``, chosen by the deficit at FF) in front of its pin, mode by mode: shift, capture and mbist first, func last, because the SDCs accumulate in one session and func cuts the ``SI`` paths that shift times. A cell's delay at SS (27 to 65 ps with the derate) is paid from the func setup slack of the pin it goes in front of, which a session of its own measures first (``flow/setup_slack.tcl``), because the test modes run the clocks at 100 MHz and cannot tell what a cell costs at speed. At least 40 ps of that slack must remain. Where the endpoint cannot pay, the cell goes further back on the short path, on the gate input with the least hold slack, up to four gates back. At a return port's input register this is the data branch, away from the valid's fan-out to the 256 load enables, whose setup slack is small. The hold stage before global routing repairs on placement estimates with a 10 ps margin. A routed ECO that repaired what remained on extracted parasitics failed in detailed routing (``runs/eco-pass.rst``), so the ECO stage adds no cell for now and the hold misses at the return data and ``scan_in`` ports stand.
 
 Timing repair
    ``repair_timing`` re-times the paths after every move, and with clock reconvergence pessimism removal each update took 4 to 6 s on the clock tree database (0.17 s without it). Setup repair therefore runs with the removal switched off. That overstates each miss by about 25 ps, so the repair works with that much margin, and sign-off times with the removal.
 
-   Setup is repaired twice by sizing, threshold swaps and pin swaps, never by new buffers: after global routing on its parasitics, and in the ECO on the extracted routed wires. Scan flops (``SDFHx1`` to ``SDFHx4``) may be sized. Placement repairs only the worst 5% of the failing endpoints, because a full repair there ran for over half an hour.
+   Setup is repaired twice, never by new buffers: after global routing on its parasitics by sizing, threshold swaps and pin swaps, and in the ECO on the extracted routed wires by threshold swaps alone, which keep every cell's outline and pins and so every routed wire. The ECO repairs mbist as well as func, with the case analysis on the MBIST controller's running flop lifted, since with it the MBIST clock gate's enable is constant and OpenSTA times none of the MBIST registers. Scan flops (``SDFHx1`` to ``SDFHx4``) may be sized. Placement repairs only the worst 5% of the failing endpoints, because a full repair there ran for over half an hour.
 
 Test
 ----
