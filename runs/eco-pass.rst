@@ -199,10 +199,18 @@ Each check with its result (``build/signoff/kiviuq_rob/``):
      - do not run: the locked limits give the header macro 0.0 mW, and the checks stop on a listed macro
        without a power above zero (pending, ``limits:``)
    * - sdc, constrained, exceptions, clocks
-     - the timing audits behind these run one session per mode at SS; func, capture and shift started at
-       01:21 and mbist and tap after them. They had not finished at this record, and their pending rows stand.
+     - not finished: the timing audit of each mode (one session a mode at SS; func, capture and shift from
+       01:21, mbist and tap from about 02:21) stopped at its time-out, "openroad had not finished after 60
+       minutes (patience = 3 triples every time-out)". The configuration now sets ``patience = 6``; no run has
+       used it yet.
    * - record
-     - written at the end of the run (``--record``); not yet at this record
+     - ``runs/signoff.csv`` written with 15 figures (setup slack -0.026263 ns, hold slack -0.04073 ns, wire
+       length 935,643 um, cell area 11,069.5 um\ :sup:`2`); the check failed only on its pending row, now
+       removed
+
+Verdict: ``SIGNOFF FAIL kiviuq_rob (not signed off): 20 passed; failed: routing, record; open: power, ir,
+slack, clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults``, at
+03:23 after 2 h 35 min. Both failures are pending rows under which nothing failed any more, both removed.
 
 The own checks, run beside it (``build/own_checks.log``):
 

@@ -1,6 +1,10 @@
 include = ["signoff/kiviuq_rob.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The timing audits behind sdc, constrained, exceptions and clocks take about an hour a mode at SS on this
+# block, and at the default patience of 3 they stopped at 60 minutes (runs/eco-pass.rst).
+patience = 6
+
 # A stage's database may stand in for the final one while working: -D stage=3_scan
 [vars]
 stage = "6_final"

@@ -23,7 +23,9 @@ placement, structure, bench, coverage, crossings, equiv, rtl, gatesim, macros, p
 lvs, grid, drc and routing, and func setup at every corner; it misses mbist setup (-26.3 ps), hold at the
 return data and `scan_in` ports (-19.8 and -40.7 ps at FF), slew (229 pins at SS) and clock skew (118.9 ps).
 The power and IR checks do not run on the locked limits. The timing audits (sdc, constrained, exceptions,
-clocks) had not finished when this was written.
+clocks) stopped at their 60-minute time-out in every mode; the configuration now gives them twice that. The
+verdict was SIGNOFF FAIL only on two pending rows that no longer had anything under them (routing, record),
+both removed since; everything else that misses is open in `signoff/pending`.
 Open items are listed in `signoff/pending`.
 
 ## Targets
