@@ -38,6 +38,16 @@ read_sdc constraints/func.sdc
 # the worst paths after this global route started at x1 scan flops driving 16 fF with 200 ps of slew.
 set sta_crpr_enabled 0
 repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -repair_tns 20
+
+# MBIST SETUP BY SIZING
+# With the mbist SDC's case analysis the MBIST clock gate's enable is constant, and OpenSTA passes no clock
+# through it, so the MBIST paths into the macros went unrepaired until the ECO (-339.8 ps at sign-off in the
+# freeze pass). With the case on the controller's running flop lifted they are timed as sign-off times them,
+# and the same repair runs on them, as in the ECO (runs/eco-pass.rst). Not yet run in this stage.
+read_sdc constraints/mbist.sdc
+unset_case_analysis [get_pins mbist.running_reg/QN]
+repair_timing -setup -sequence sizeup,vt_swap,swap -skip_last_gasp -repair_tns 20
+read_sdc constraints/func.sdc
 set sta_crpr_enabled 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt
