@@ -249,9 +249,11 @@ The own checks, run beside it (``build/own_checks.log``):
 Next
 ----
 
-- MBIST write data: register the pattern bits (with chip enable, write enable and address) in each bank, so
-  that no path from the controller crosses the die in one cycle. An RTL change after freeze, with the mbist
-  setup report as its reason; it needs a new run from synthesis.
-- The clock tree's south branch (above), and with it the return port hold.
-- The routed ECO's router failure: run it again without the rail cuts to see whether they are the cause.
-- Hold buffers need a routed ECO; until then the hold misses of this database stand.
+- A clean rebuild from an empty build with the committed flow (rows cut before the grid, mbist setup repair at
+  global routing), then ``make signoff`` with ``patience = 6``: about five hours of flow and three of sign-off.
+- The clock tree's south branch (above), and with it the return port hold and the skew.
+- The routed ECO's router failure: the rail cuts are not needed on a database built with the new floorplan, so
+  the next routed ECO runs without them, which also tells whether they were the cause.
+- Hold buffers at the ``scan_in`` ports, and slew buffers, need that routed ECO or an earlier stage.
+- If the flow cannot close the MBIST write data, register the pattern bits (with chip enable, write enable
+  and address) in each bank, an RTL change after freeze with the mbist setup report as its reason.
