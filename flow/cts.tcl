@@ -34,6 +34,47 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# BRANCH BUFFERS FAR FROM THEIR LOADS
+# The tree builder puts a branch's buffer at the branch point. Where the macros lie between that point and the
+# loads, the buffer stood in the macro channel: clkbuf_4_0__f_clk_regs and clkbuf_4_1__f_clk_regs, at y = 81.5
+# um, drove 14 and 10 leaf buffers along the south edge, 100 to 117 um away, and the return-data registers
+# under them were the latest sinks of clk (495 ps, the earliest register 378 ps, at placement estimates), which
+# made the skew miss and the hold misses at the return-data and scan-in ports (runs/clean-pass.rst). A buffer
+# that drives five loads or more, whose loads' median lies more than move_um away, moves to that median,
+# so that the long wire carries one load. Moving these two took the spread of the register sinks' arrivals
+# from 123 to 71 ps on the same tree, at placement estimates.
+set move_um 60
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      lassign [[$term getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 5} continue
+  lassign [$inst getLocation] x y
+  set mx [median $xs]
+  set my [median $ys]
+  set distance [ord::dbu_to_microns [expr {abs($mx - $x) + abs($my - $y)}]]
+  if {$distance > $move_um} {
+    $inst setLocation $mx $my
+    puts "moved [$inst getName]: [llength $xs] loads, [format %.1f $distance] um from their median"
+    incr moved
+  }
+}
+puts "branch buffers moved to their loads: $moved"
+
 # MACROS ON THE REGISTER TREE
 # A leaf qualifies when it drives flops clocked straight from clk, behind no clock gate.
 proc ungated_clk_leaf {net} {
