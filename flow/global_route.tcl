@@ -24,12 +24,14 @@ global_route -congestion_iterations 50 -congestion_report_file $build/5_1_conges
 
 # DESIGN RULES ON ROUTED ESTIMATES
 # Design rules are repaired with the case analysis lifted, so that scan_en, scan_mode and the MBIST selects are
-# repaired too.
+# repaired too. Slew is repaired to 20% below the limit: after the ECO pass's detailed routing, sign-off found
+# 229 pins over the 0.32 ns limit at SS, the worst at 0.406 ns (27% over), where this repair had left none on
+# global-route estimates (runs/eco-pass.rst).
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_case_analysis [get_pins mbist.running_reg/QN]
-repair_design
+repair_design -slew_margin 20
 read_sdc constraints/func.sdc
 
 # SETUP BY SIZING
