@@ -345,7 +345,7 @@ Port budgets
 The release port is the tightest, because ``rel_ready`` must reach 544 enable pins in 551 ps. The head register is placed against the north edge, beside the release pins, to keep the ``rel_ready`` buffer tree short. Hold at the port registers, with a minimum external delay of 0, is met with hold buffers at the fast corner.
 
 Hold repair
-   Hold is repaired by the flow's own script (``flow/hold.tcl``), not by ``repair_timing -hold``, which on this block weighed every path through the shared reset and scan enable nets, stalled, and undid whole passes while the ordering loop missed setup. Each endpoint short of hold gets a delay cell (``HB1xp67`` to ``HB4xp67``, chosen by the deficit at FF) in front of its pin, mode by mode: shift, capture and mbist first, func last, because the SDCs accumulate in one session and func cuts the ``SI`` paths that shift times. A cell's delay at SS (27 to 65 ps with the derate) is paid from the func setup slack of the pin it goes in front of, which a session of its own measures first (``flow/setup_slack.tcl``), because the test modes run the clocks at 100 MHz and cannot tell what a cell costs at speed. At least 40 ps of that slack must remain. Where the endpoint cannot pay, the cell goes further back on the short path, on the gate input with the least hold slack, up to four gates back. At a return port's input register this is the data branch, away from the valid's fan-out to the 256 load enables, whose setup slack is small. The hold stage before global routing repairs on placement estimates with a 10 ps margin. A routed ECO that repaired what remained on extracted parasitics failed in detailed routing (``runs/eco-pass.rst``), so the ECO stage adds no cell for now and the hold misses at the return data and ``scan_in`` ports stand.
+   Hold is repaired by the flow's own script (``flow/hold.tcl``), not by ``repair_timing -hold``, which on this block weighed every path through the shared reset and scan enable nets, stalled, and undid whole passes while the ordering loop missed setup. Each endpoint short of hold gets a delay cell (``HB1xp67`` to ``HB4xp67``, chosen by the deficit at FF) in front of its pin, mode by mode: shift, capture and mbist first, func last, because the SDCs accumulate in one session and func cuts the ``SI`` paths that shift times. A cell's delay at SS (27 to 65 ps with the derate) is paid from the func setup slack of the pin it goes in front of, which a session of its own measures first (``flow/setup_slack.tcl``), because the test modes run the clocks at 100 MHz and cannot tell what a cell costs at speed. At least 40 ps of that slack must remain. Where the endpoint cannot pay, the cell goes further back on the short path, on the gate input with the least hold slack, up to four gates back. At a return port's input register this is the data branch, away from the valid's fan-out to the 256 load enables, whose setup slack is small. The hold stage before global routing repairs on placement estimates with a 10 ps margin. A second stage after global routing (``flow/grt_hold.tcl``) routes again and repairs on global-route estimates with the same margins, paid from the func setup slack that the global-route stage measured on its own estimates, in a session of its own so that the SDCs are read in the same order. A routed ECO that repaired what remained on extracted parasitics failed in detailed routing (``runs/eco-pass.rst``), so the ECO stage adds no cell.
 
 Timing repair
    ``repair_timing`` re-times the paths after every move, and with clock reconvergence pessimism removal each update took 4 to 6 s on the clock tree database (0.17 s without it). Setup repair therefore runs with the removal switched off. That overstates each miss by about 25 ps, so the repair works with that much margin, and sign-off times with the removal.

@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts hold grt route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts hold grt grt-hold route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -85,7 +85,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # HOLD REPAIR
 # The hold buffers are paid from the func setup slack, measured first in a session of its own.
 $(FLOW_BUILD)/5_0_hold.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/hold_stage.tcl flow/hold.tcl flow/setup_slack.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/hold_stage.tcl flow/hold.tcl flow/setup_slack.tcl flow/setup_budget.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_0_hold.odb: $(FLOW_BUILD)/5_0_hold.stamp
 	ODB=$(FLOW_BUILD)/4_cts.odb SLACK_FILE=$(FLOW_BUILD)/4_cts_setup_slack.txt $(RUN_OPENROAD) \
@@ -96,12 +96,20 @@ hold: $(FLOW_BUILD)/5_0_hold.odb
 
 # ROUTING
 $(FLOW_BUILD)/5_1_grt.stamp: $(FLOW_BUILD)/5_0_hold.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/global_route.tcl flow/grt_layers.tcl flow/setup_budget.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/global_route.tcl)
 
-$(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
+# Hold is repaired again on global-route estimates, in a session of its own, paid from the setup slack that
+# the global-route stage measured.
+$(FLOW_BUILD)/5_1_hold.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< $(FLOW_BUILD)/5_1_grt_setup_slack.txt flow/grt_hold.tcl flow/grt_layers.tcl flow/hold.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/5_1_hold.odb: $(FLOW_BUILD)/5_1_hold.stamp
+	$(call run_stage,$(RUN_OPENROAD),flow/grt_hold.tcl)
+
+$(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_hold.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl,$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
@@ -118,6 +126,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/eco_apply.tcl)
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
+grt-hold: $(FLOW_BUILD)/5_1_hold.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 

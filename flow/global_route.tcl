@@ -9,14 +9,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# LAYER ADJUSTMENTS
-# With 0.25 on every layer the global route left 46% of M2 in use, and detailed routing still had 13,311
-# violations after three iterations of 40 minutes, most of them M2 end-of-line keep-outs and shorts. M2 and M3
-# carry the cells' pin access, so the global route keeps more of them free. With 0.6 on M2 and 0.45 on M3 it
-# was still removing overflow after 20 extra iterations.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+source [file join [file dirname [info script]] grt_layers.tcl]
 
 # GLOBAL ROUTE
 estimate_parasitics -placement
@@ -64,6 +57,9 @@ write_db $build/5_1_grt.odb
 
 # REPORT
 estimate_parasitics -global_routing
+# The func setup slack by pin on these estimates pays for the hold buffers of the next stage.
+source [file join [file dirname [info script]] setup_budget.tcl]
+write_setup_slack $build/5_1_grt_setup_slack.txt
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
