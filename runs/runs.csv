@@ -13,3 +13,4 @@ freeze-pass,1ca93a2 (flow a9549cd),detailed route after iteration 1 of 64,6,7536
 freeze-pass,1ca93a2 (flow 8cde95f),detailed route; signoff run before the ECO (func setup SS; hold worst mode FF),6,75361,23977 (54%),-0.061,-2.314,-0.041,0,0 (router),freeze-pass.rst
 freeze-pass,1ca93a2 (flow f7467c6),ECO on the routed database before its reroute (func setup with removal off; hold left at ports),6,75361,,-0.020,-0.105,,,killed (out of memory),freeze-pass.rst
 eco-pass,1ca93a2 (flow 27fc5c4),metal-free ECO on the routed database; make signoff (setup worst mode mbist SS; func met; hold worst mode FF),6,75361,23977 (54%),-0.026,-0.073,-0.041,0,0 (router); signoff drc and routing pass,eco-pass.rst
+clean-pass,1ca93a2 (flow fa3c4d9),clean rebuild; make signoff (setup met in every mode; hold worst mode FF),6,75352,24060 (55%),0.006,0,-0.018,0,0 (router); signoff drc and routing pass,clean-pass.rst

@@ -5,45 +5,43 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/eco-pass-final.png)
+![Final database](runs/clean-pass-final.png)
 
-The picture is the final database of the frozen design at 6 streams (`runs/eco-pass.rst`, power nets hidden), die 260.0 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of the frozen design at 6 streams (`runs/clean-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
 The RTL is frozen at commit 1ca93a2 (merged as c064f58); later RTL changes need a reason from a report, a review
 or a failing test. The block is not signed off. The flow runs from synthesis through scan stitching, clock
-trees, hold repair, global routing with setup repair, detailed routing, an ECO stage on the routed database,
-fill and GDS (`make gds`), and `make signoff` rebuilds every result and runs the whole sign-off with the
-project's own checks beside it. The frozen design was routed with no router violation (`runs/freeze-pass.rst`),
-and `make signoff` has run end to end on it after the ECO (`runs/eco-pass.rst`; the routed database was kept
-with `make -o`, since a rebuild from the hold stage takes about five hours). The ECO swaps threshold flavours
-only and changes no wire: a routed ECO with hold and slew buffers failed in detailed routing. That run passes lock, rebuilt, size, design,
-placement, structure, bench, coverage, crossings, equiv, rtl, gatesim, macros, parasitics, corners, mutants,
-lvs, grid, drc and routing, and func setup at every corner; it misses mbist setup (-26.3 ps), hold at the
-return data and `scan_in` ports (-19.8 and -40.7 ps at FF), slew (229 pins at SS) and clock skew (118.9 ps).
-The power and IR checks do not run on the locked limits. The timing audits (sdc, constrained, exceptions,
-clocks) stopped at their 60-minute time-out in every mode; the configuration now gives them twice that. The
-verdict was SIGNOFF FAIL only on two pending rows that no longer had anything under them (routing, record),
-both removed since; everything else that misses is open in `signoff/pending`.
+trees, hold repair, global routing with setup repair, hold repair on global-route estimates, detailed routing,
+an ECO stage on the routed database (threshold swaps only, no new wire), fill and GDS (`make gds`), and
+`make signoff` rebuilds every result and runs the whole sign-off with the project's own checks beside it.
+The clean pass (`runs/clean-pass.rst`) ran `make signoff` end to end from an empty build folder in 4 h 19 min
+(09:23 to 13:42) on a 15-core machine, with the router ending at no violation. Its verdict is SIGNOFF FAIL: it passes
+lock, rebuilt, placement, size, structure, design, bench, coverage, crossings, equiv, grid, rtl, lvs, macros,
+gatesim, parasitics, corners, drc, routing, mutants and goals, and setup in every mode and corner; sdc and
+exceptions passed every item and failed only on their pending rows, since removed. It misses hold at FF
+(-18.2 ps, 10 macro write-data endpoints), slew (93 pins at SS), one lockup latch's clock slew at TT, the bound
+of two clock-domain crossings into scan inputs, and clock skew (86.4 ps). The power and IR checks do not run on
+the locked limits. The own test-point proof fails in mbist.
 Open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench, frozen RTL) | `make signoff`, `runs/eco-pass.rst` |
-| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/eco-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | func setup met at SS, TT and FF; missed: mbist setup -26.3 ps at SS (5 endpoints), hold at FF -19.8 ps in func and tap (return data ports, 159 endpoints) and -40.7 ps in shift and capture (`scan_in` ports, 166 endpoints) | `make signoff`, `runs/eco-pass.rst` |
-| slew at every pin | at most 0.32 ns | missed: 229 pins over at SS (worst 0.406 ns), 35 at TT, 37 at FF | `make signoff`, `runs/eco-pass.rst` |
-| SLVT share of cells | at most 32% | 15.32% of 83,493 standard cells (`make slvt-share`) | `make signoff`, `runs/eco-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | missed: 118.9 ps at SS in func and shift (flops 339.2 to 458.1 ps) | `make clock-skew` in `make signoff`, `runs/eco-pass.rst` |
-| idle standard-cell power | at most 15% of full load | 9.41% (3.51 mW idle, 37.31 mW workload, TT; 315,573 of 316,790 pins annotated) | `make idle-power` in `make signoff`, `runs/eco-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench, frozen RTL) | `make signoff`, `runs/clean-pass.rst` |
+| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/clean-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | setup met in every mode and corner (func +5.8 ps at SS); missed: hold at FF -18.2 ps in every mode (10 endpoints, data macro write data), -0.012 ps at TT on one | `make signoff`, `runs/clean-pass.rst` |
+| slew at every pin | at most 0.32 ns | missed: 93 pins over at SS (worst 0.454 ns), 1 at TT, 27 at FF; clock slew 86.0 ps at one lockup latch at TT (limit 60 ps) | `make signoff`, `runs/clean-pass.rst` |
+| SLVT share of cells | at most 32% | 15.44% of 84,295 standard cells (`make slvt-share`) | `make signoff`, `runs/clean-pass.rst` |
+| skew within `clk`, also in shift | at most 80 ps | missed: 86.4 ps at SS in func and shift (registers 330.0 to 400.4 ps, macros 381.1 to 416.5 ps; 70.4 ps among the registers) | `make clock-skew` in `make signoff`, `runs/clean-pass.rst` |
+| idle standard-cell power | at most 15% of full load | 9.28% (TT; 317,176 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/clean-pass.rst` |
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's power and ir checks stop on the locked header macro power of 0.0 mW | `signoff/pending` |
-| scan chains | 16, lengths within 8 flops | 16 chains of 561 and 562 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/eco-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/eco-pass.rst` |
-| cells as placed | about 52,000 | 75,361 synthesized at the frozen RTL (6 streams); missed by about 45%, see the specification's Stream count | `runs/freeze-pass.rst` |
-| utilization at RTL freeze | 54% | 54.3% on the final database, die 260.0 x 173.34 um: 11,069.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 260.78 x 173.85 um | `make area-report` in `make signoff`, `runs/eco-pass.rst` |
+| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/clean-pass.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/clean-pass.rst` |
+| cells as placed | about 52,000 | 75,352 synthesized at the frozen RTL (6 streams); missed by about 45%, see the specification's Stream count | `make signoff`, `runs/clean-pass.rst` |
+| utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um: 11,152.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.22 x 174.15 um | `make area-report` in `make signoff`, `runs/clean-pass.rst` |
 
 ## Layout of the repository
 
@@ -74,7 +72,7 @@ rumur (Debian package `rumur`).
 | `make ci` | lock, design, bench, mutants and coverage; synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place scan cts hold grt route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
+| `make synth floorplan place scan cts hold grt grt-hold route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
 | `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
