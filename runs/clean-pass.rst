@@ -189,8 +189,8 @@ The own checks, run beside it (``build/own_checks.log``):
    * - scan enable proof
      - 8,991 of 8,991 ``SE`` pins follow ``scan_en``
    * - test-point proof
-     - fails in mbist: paths from the test-point flops reach ``banks[0].data_bank.bist_fail[1]_reg/D`` (as in
-       the ECO pass; func and tap pass, 164 paths in func all stop at a gate input)
+     - fails in mbist: paths from the test-point flops reach ``banks[0].data_bank.bist_fail[1]_reg/D`` and
+       ``banks[3].data_bank.bist_fail[0]_reg/D`` (20 paths, as in the ECO pass; func and tap pass, 164 paths in func all stop at a gate input)
    * - scan shift simulation
      - all 16 chains pass on the final netlist, 1,205 shift cycles
    * - four-state reset simulation
