@@ -215,8 +215,12 @@ The own checks, run beside it (``build/own_checks.log``):
 Next
 ----
 
-- Slew: the hold stage on global-route estimates must end with design repair (``repair_design`` with the
-  slew margin), so that its buffers leave no slew violators for routing.
+- Slew: the hold stage on global-route estimates must end with design repair, so that its buffers leave no
+  slew violators for routing. Two tries after this pass, of that stage alone on this pass's global-route
+  database, stopped in ``repair_design -slew_margin 20`` with ``EST-0104 inconsistent parasitics state``: once
+  inside the hold repair's incremental route, and once after ending it, estimating the global-route parasitics
+  again and starting a new incremental route (the global-route stage's own order). The stage is left as it ran
+  in this pass; the cause is not found.
 - Hold at the macros' write data (-18.2 ps at FF, 10 endpoints): the ECO's threshold swaps sped up the return
   data path; the routed ECO with hold buffers is still to be made to route (the ECO pass's attempt crashed in
   detailed routing).
