@@ -50,7 +50,8 @@ MBIST_PLUSARGS ?=
 MBIST_STUCK_BIT ?= 5
 
 mbist-sim: $(NETSIM_BUILD)/cells.v
-	$(IVERILOG) -g2005 -o $(NETSIM_BUILD)/mbist.vvp -s mbist_tb tb/netlist/mbist_tb.v $(NETSIM_MODELS) $(NETLIST)
+	$(IVERILOG) -g2005 -I tb/netlist -o $(NETSIM_BUILD)/mbist.vvp -s mbist_tb tb/netlist/mbist_tb.v $(NETSIM_MODELS) \
+		$(NETLIST)
 	$(VVP) -n $(NETSIM_BUILD)/mbist.vvp $(MBIST_PLUSARGS) > $(NETSIM_BUILD)/mbist_clean.log & \
 	$(VVP) -n $(NETSIM_BUILD)/mbist.vvp +hdr_stuck_bit=$(MBIST_STUCK_BIT) +expect_fail=100 \
 		> $(NETSIM_BUILD)/mbist_stuck.log & \

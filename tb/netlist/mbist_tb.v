@@ -8,8 +8,9 @@ module mbist_tb;
     localparam real TCK_PERIOD = 20.0;
     localparam RESET_TCK_CYCLES = 8;
     localparam MAX_POLLS = 60;
-    localparam [3:0] IR_MBIST_CONTROL = 4'b1000;
-    localparam [3:0] IR_MBIST_STATUS = 4'b1001;
+
+    // Opcodes, lengths and status bits come from the same table as the test team's ICL and PDL
+    `include "tap_registers.vh"
 
     // CLOCKS
     reg clk = 1'b0;
@@ -114,20 +115,21 @@ module mbist_tb;
 
     // From Run-Test/Idle through Shift-IR and back to Run-Test/Idle.
     task tap_instruction;
-        input [3:0] code;
+        input [TAP_IR_LENGTH-1:0] code;
         begin
             tap_step(1'b1, 1'b0);
             tap_step(1'b1, 1'b0);
             tap_step(1'b0, 1'b0);
             tap_step(1'b0, 1'b0);
-            for (step = 0; step < 4; step = step + 1) begin
-                tap_step(step == 3, code[step]);
+            for (step = 0; step < TAP_IR_LENGTH; step = step + 1) begin
+                tap_step(step == TAP_IR_LENGTH - 1, code[step]);
                 tap_shifted[step] = tap_tdo;
             end
             tap_step(1'b1, 1'b0);
             tap_step(1'b0, 1'b0);
-            if (tap_shifted[3:0] !== 4'b0001) begin
-                $display("mbist: Capture-IR shifted out %b, expected 0001", tap_shifted[3:0]);
+            if (tap_shifted[TAP_IR_LENGTH-1:0] !== TAP_IR_CAPTURE) begin
+                $display("mbist: Capture-IR shifted out %b, expected %b", tap_shifted[TAP_IR_LENGTH-1:0],
+                         TAP_IR_CAPTURE);
                 failures = failures + 1;
             end
         end
@@ -152,7 +154,7 @@ module mbist_tb;
     endtask
 
     // EXPECTED RESULT
-    // +expect_fail=MASK gives the fail bits that a faulty macro model must set, bit 8 for the header macro.
+    // +expect_fail=MASK gives the fail bits that a faulty macro model must set, TAP_HEADER_FAIL_BIT for the header.
     reg [8:0] expected_fail;
 
     initial begin
@@ -161,7 +163,7 @@ module mbist_tb;
     end
 
     // SEQUENCE
-    reg [11:0] status;
+    reg [TAP_MBIST_STATUS_LENGTH-1:0] status;
     integer polls;
     integer start_cycle;
     integer clk_cycles = 0;
@@ -179,30 +181,50 @@ module mbist_tb;
         trst_n = 1'b1;
 
         tap_step(1'b0, 1'b0);
-        tap_instruction(IR_MBIST_CONTROL);
-        tap_data(1, 32'd1);
+
+        // IDENTIFICATION AND BYPASS
+        tap_instruction(TAP_IR_IDCODE);
+        tap_data(TAP_IDCODE_LENGTH, 32'd0);
+        $display("RESULT idcode = 0x%08h", tap_shifted);
+        if (tap_shifted !== TAP_IDCODE_VALUE) begin
+            $display("mbist: IDCODE read 0x%08h, expected 0x%08h", tap_shifted, TAP_IDCODE_VALUE);
+            failures = failures + 1;
+        end
+
+        // A one-bit register returns its capture value first, then tdi one step late
+        tap_instruction(TAP_IR_BYPASS);
+        tap_data(4, 32'b0110);
+        if (tap_shifted[3:0] !== 4'b1100) begin
+            $display("mbist: BYPASS shifted out %b for 0110, expected 1100", tap_shifted[3:0]);
+            failures = failures + 1;
+        end
+
+        // RUN
+        tap_instruction(TAP_IR_MBIST_CONTROL);
+        tap_data(TAP_MBIST_CONTROL_LENGTH, 32'd1 << TAP_CONTROL_START_BIT);
         start_cycle = clk_cycles;
 
-        tap_instruction(IR_MBIST_STATUS);
+        tap_instruction(TAP_IR_MBIST_STATUS);
         polls = 0;
-        status = 12'd0;
-        while (status[2] !== 1'b1 && polls < MAX_POLLS) begin
-            tap_data(12, 32'd0);
-            status = tap_shifted[11:0];
+        status = 0;
+        while (status[TAP_STATUS_DONE_BIT] !== 1'b1 && polls < MAX_POLLS) begin
+            tap_data(TAP_MBIST_STATUS_LENGTH, 32'd0);
+            status = tap_shifted[TAP_MBIST_STATUS_LENGTH-1:0];
             polls = polls + 1;
-            if (status[2] !== 1'b1 && status[1] !== 1'b1) begin
+            if (status[TAP_STATUS_DONE_BIT] !== 1'b1 && status[TAP_STATUS_RUNNING_BIT] !== 1'b1) begin
                 $display("mbist: status %b shows neither running nor done", status);
                 polls = MAX_POLLS;
             end
         end
 
         $display("RESULT status = 0x%03h", status);
-        $display("RESULT done = %b", status[2]);
-        $display("RESULT pass = %b", status[0]);
-        $display("RESULT fail_bits = 0x%03h", status[11:3]);
+        $display("RESULT done = %b", status[TAP_STATUS_DONE_BIT]);
+        $display("RESULT pass = %b", status[TAP_STATUS_PASS_BIT]);
+        $display("RESULT fail_bits = 0x%03h", status[TAP_STATUS_FAIL_MSB:TAP_STATUS_FAIL_LSB]);
         $display("RESULT expected_fail_bits = 0x%03h", expected_fail);
         $display("RESULT clk_cycles_until_done_read = %0d", clk_cycles - start_cycle);
-        if (status[2] !== 1'b1 || status[11:3] !== expected_fail || status[0] !== (expected_fail == 9'h000))
+        if (status[TAP_STATUS_DONE_BIT] !== 1'b1 || status[TAP_STATUS_FAIL_MSB:TAP_STATUS_FAIL_LSB] !== expected_fail
+            || status[TAP_STATUS_PASS_BIT] !== (expected_fail == 9'h000))
             failures = failures + 1;
         if (failures == 0)
             $display("CHECK PASS");
