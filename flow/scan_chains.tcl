@@ -70,6 +70,7 @@ set lengths {}
 set seen [dict create]
 set table [open $::env(CHAIN_FILE) w]
 puts $table "chain\tposition\tinstance\tkind\tclock_port\tclock_gate\tinverted"
+set summary {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set parity 0
@@ -77,6 +78,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops 0
   set branch ""
   set last ""
+  set lockups 0
   while 1 {
     lassign [next_element $net $parity $chain] kind element parity
     if {$kind eq "port"} break
@@ -95,6 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set branch $element_branch
       set net [[$element findITerm QN] getNet]
     } else {
+      incr lockups
       if {$element_branch ne $branch} {
         puts "ERROR: lockup latch $name is not clocked by the flop before it"
         incr errors
@@ -111,9 +114,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr errors
   }
   lappend lengths $flops
+  lappend summary [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops $lockups $parity]
   puts "chain $chain: $flops flops, $position elements, output inverted $parity"
 }
 close $table
+
+# SUMMARY
+# One line a chain for the test team: ports, length in flops, lockup latches and whether scan_out carries the
+# bit shifted in or its inverse.
+if {[info exists ::env(CHAIN_SUMMARY)]} {
+  set file [open $::env(CHAIN_SUMMARY) w]
+  puts $file "chain\tscan_in\tscan_out\tflops\tlockup_latches\tinverted"
+  foreach row $summary {
+    puts $file [join $row \t]
+  }
+  close $file
+}
 
 # CHECKS
 set scan_flops 0

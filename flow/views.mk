@@ -1,12 +1,33 @@
 ODB ?= $(BUILD)/flow/6_final.odb
-VIEWS ?= $(BUILD)/views
-VIEW_CORNERS = slow fast
+GDS ?= $(BUILD)/flow/6_final.gds
+BUMPS ?= $(BUILD)/flow/bumps.csv
+VIEWS ?= $(BUILD)/handoff
+VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift capture mbist tap
+TAP_TABLE ?= flow/tap_registers.tcl
+STA ?= sta
 RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) $(OPENROAD) -exit -no_init -threads 4
 
-.PHONY: views clock-skew slvt-share idle-power views-checks-fail
+.PHONY: handoff views view-checks check-abstract check-model check-model-fails tap-registers tap-check \
+  tap-check-fails clock-skew slvt-share idle-power views-checks-fail
 
-# HAND-OFF VIEWS
+# HAND-OFF
+# Every delivered file goes into one folder with a manifest of checksums, written only once every check of the
+# views has passed.
+HANDOFF_FILES = kiviuq_rob.gds kiviuq_rob.lef kiviuq_rob.v kiviuq_rob_supply.v \
+  $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).lib kiviuq_rob_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),kiviuq_rob_$(mode).sdc) \
+  kiviuq_rob_scan_chains.tsv kiviuq_rob_scan_summary.tsv kiviuq_rob.icl kiviuq_rob.pdl kiviuq_rob_bumps.csv
+
+handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) view-checks
+	{ echo "database $(ODB)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')"; \
+	  cd $(VIEWS) && sha1sum $(HANDOFF_FILES); } > $(VIEWS)/MANIFEST
+	cat $(VIEWS)/MANIFEST
+
+view-checks: check-abstract check-model tap-check
+
+# VIEWS
 views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).lib $(VIEWS)/kiviuq_rob_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/kiviuq_rob_$(mode).sdc)
@@ -14,26 +35,106 @@ views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.
 # The views are rebuilt when the database, the scripts or the constraints change in content.
 $(VIEWS)/views.stamp: FORCE
 	@mkdir -p $(VIEWS)/scratch
-	@{ sha1sum $(ODB) flow/views_*.tcl flow/extraction.tcl flow/corners.tcl constraints/*.sdc && echo $(ODB) && $(OPENROAD) -version; } > $@.new \
-	  || { rm -f $@.new; exit 1; }
+	@{ sha1sum $(ODB) flow/views_*.tcl flow/scan_chains.tcl flow/extraction.tcl flow/corners.tcl constraints/*.sdc \
+	  && echo $(ODB) && $(OPENROAD) -version; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/kiviuq_rob.gds: $(GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/kiviuq_rob_bumps.csv: $(BUMPS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v &: $(VIEWS)/views.stamp
 	$(RUN_VIEWS) -log $(VIEWS)/abstract.log flow/views_abstract.tcl \
 	  || { rm -f $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v; exit 1; }
 
-$(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fast.spef &: $(VIEWS)/views.stamp
+$(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fast.spef $(VIEWS)/kiviuq_rob_typical.spef &: $(VIEWS)/views.stamp
 	$(RUN_VIEWS) -log $(VIEWS)/spef.log flow/views_spef.tcl || { rm -f $(VIEWS)/kiviuq_rob_*.spef; exit 1; }
 
 $(VIEWS)/kiviuq_rob_%.sdc: $(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fast.spef
 	MODE=$* $(RUN_VIEWS) -log $(VIEWS)/sdc_$*.log flow/views_sdc.tcl || { rm -f $@; exit 1; }
 
-# The timing models are written from the functional SDC without its driving cells.
+# The timing models are written from the functional SDC without its driving cells, each in a session that
+# loads only its own corner.
 $(VIEWS)/scratch/func_model.sdc: $(VIEWS)/kiviuq_rob_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
 $(VIEWS)/kiviuq_rob_%.lib: $(VIEWS)/scratch/func_model.sdc $(VIEWS)/kiviuq_rob_%.spef
 	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_$*.log flow/views_model.tcl || { rm -f $@; exit 1; }
+
+# SCAN CHAINS
+$(VIEWS)/kiviuq_rob_scan_chains.tsv $(VIEWS)/kiviuq_rob_scan_summary.tsv &: $(VIEWS)/views.stamp
+	CHAIN_FILE=$(VIEWS)/kiviuq_rob_scan_chains.tsv CHAIN_SUMMARY=$(VIEWS)/kiviuq_rob_scan_summary.tsv \
+	  $(RUN_VIEWS) -log $(VIEWS)/scan_chains.log flow/scan_chains.tcl \
+	  || { rm -f $(VIEWS)/kiviuq_rob_scan_*.tsv; exit 1; }
+
+# TAP AND MEMORY BIST
+# One table gives the test team's ICL and PDL and the constants of the MBIST testbench. Generating checks the
+# table against the RTL first. The testbench's copy is committed, and tap-check fails when it is not the one
+# the table gives now.
+TAP_SCRATCH = $(VIEWS)/scratch/tap
+$(VIEWS)/kiviuq_rob.icl $(VIEWS)/kiviuq_rob.pdl &: $(TAP_TABLE) flow/tap_views.tcl rtl/rob_tap.v rtl/kiviuq_rob.v rtl/rob_bank.v
+	tclsh flow/tap_views.tcl $(TAP_TABLE) rtl $(TAP_SCRATCH)
+	cp $(TAP_SCRATCH)/kiviuq_rob.icl $(TAP_SCRATCH)/kiviuq_rob.pdl $(VIEWS)/
+
+tap-check:
+	tclsh flow/tap_views.tcl $(TAP_TABLE) rtl $(TAP_SCRATCH)
+	cmp $(TAP_SCRATCH)/tap_registers.vh tb/netlist/tap_registers.vh \
+	  || { echo "tb/netlist/tap_registers.vh is not what $(TAP_TABLE) gives: run make tap-registers"; exit 1; }
+
+tap-registers:
+	tclsh flow/tap_views.tcl $(TAP_TABLE) rtl $(TAP_SCRATCH)
+	cp $(TAP_SCRATCH)/tap_registers.vh tb/netlist/tap_registers.vh
+
+# The check must refuse a table whose status register sits on another opcode with two bits swapped.
+tap-check-fails:
+	rm -rf $(VIEWS)/scratch/tap_damaged
+	mkdir -p $(VIEWS)/scratch/tap_damaged
+	tclsh tests/cases/damage_tap_registers.tcl $(TAP_TABLE) $(VIEWS)/scratch/tap_damaged/tap_registers.tcl
+	! tclsh flow/tap_views.tcl $(VIEWS)/scratch/tap_damaged/tap_registers.tcl rtl $(VIEWS)/scratch/tap_damaged \
+	  > $(VIEWS)/scratch/tap_damaged/check.log 2>&1
+	cat $(VIEWS)/scratch/tap_damaged/check.log
+	grep -q "MBIST_STATUS: RTL opcode 1001, table 1010" $(VIEWS)/scratch/tap_damaged/check.log
+	grep -q "MBIST_STATUS.pass: RTL bits 0:0, table 1:1" $(VIEWS)/scratch/tap_damaged/check.log
+
+# ABSTRACT
+# Pins on their edges and layers, supply pins on M8 and M9 under the bumps, obstructions over the contents.
+check-abstract: $(VIEWS)/kiviuq_rob.lef $(BUMPS)
+	BUMPS=$(BUMPS) $(RUN_VIEWS) -log $(VIEWS)/check_abstract.log flow/views_lef_check.tcl
+
+# TIMING MODEL
+# Each corner's model is timed in a wrapper against the flat database with the same constraints: port slack in
+# setup and hold, and the clock insertion. The check fails above MODEL_TOLERANCE_PS.
+MODEL_TOLERANCE_PS ?= 10
+MODEL_CHECK_CORNERS ?= slow fast
+check-model: $(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEWS)/scratch/model_check_$(corner).txt)
+	cat $^
+
+$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%.spef $(VIEWS)/scratch/func_model.sdc
+	rm -f $@
+	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_flat_$*.log flow/views_model_flat.tcl
+	CORNER=$* MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS) $(STA) -no_init -exit \
+	  flow/views_model_compare.tcl > $(VIEWS)/model_compare_$*.log 2>&1; status=$$?; \
+	  sed -n 's/^RESULT //p' $(VIEWS)/model_compare_$*.log > $@.new; \
+	  grep -E "^ERROR" $(VIEWS)/model_compare_$*.log | head -20; \
+	  grep -q "^CHECK PASS" $(VIEWS)/model_compare_$*.log && [ $$status -eq 0 ] || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The slow model, held against the fast database, must fail.
+check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_check_fast.txt
+	rm -rf $(VIEWS)/scratch/model_damaged
+	mkdir -p $(VIEWS)/scratch/model_damaged
+	cp $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast.lib
+	cp $(VIEWS)/kiviuq_rob.v $(VIEWS)/scratch/model_damaged/
+	mkdir -p $(VIEWS)/scratch/model_damaged/scratch
+	cp $(VIEWS)/scratch/ports_flat_fast_*.tsv $(VIEWS)/scratch/model_flat_fast.sdc $(VIEWS)/scratch/model_damaged/scratch/
+	! CORNER=fast MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS)/scratch/model_damaged $(STA) -no_init -exit \
+	  flow/views_model_compare.tcl > $(VIEWS)/scratch/model_damaged/compare.log 2>&1
+	grep -E "^(RESULT|ERROR)" $(VIEWS)/scratch/model_damaged/compare.log | head -12
+	grep -q "above $(MODEL_TOLERANCE_PS) ps" $(VIEWS)/scratch/model_damaged/compare.log
 
 # CLOCK SKEW
 # The two modes are measured in sessions of their own, side by side, and the figure file is written from both
