@@ -8,24 +8,32 @@ TAP_TABLE ?= flow/tap_registers.tcl
 STA ?= sta
 RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) $(OPENROAD) -exit -no_init -threads 4
 
-.PHONY: handoff views view-checks check-abstract check-model check-model-fails tap-registers tap-check \
-  tap-check-fails clock-skew slvt-share idle-power views-checks-fail
+.PHONY: handoff views view-checks check-abstract check-abstract-fails check-model check-model-fails \
+  tap-registers tap-check tap-check-fails clock-skew slvt-share idle-power views-checks-fail
 
 # HAND-OFF
-# Every delivered file goes into one folder with a manifest of checksums, written only once every check of the
-# views has passed.
+# Every delivered file goes into one folder. Each check of the views runs even when another fails, and the
+# manifest records the checksums with every check's verdict; make handoff fails if any check failed.
 HANDOFF_FILES = kiviuq_rob.gds kiviuq_rob.lef kiviuq_rob.v kiviuq_rob_supply.v \
   $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).lib kiviuq_rob_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),kiviuq_rob_$(mode).sdc) \
   kiviuq_rob_scan_chains.tsv kiviuq_rob_scan_summary.tsv kiviuq_rob.icl kiviuq_rob.pdl kiviuq_rob_bumps.csv
+VIEW_CHECKS = check-abstract check-model tap-check
 
-handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES)) view-checks
+handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES))
+	status=0; \
+	for check in $(VIEW_CHECKS); do \
+	  if $(MAKE) $$check > $(VIEWS)/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "check $$check $$verdict"; \
+	done > $(VIEWS)/checks.txt; \
 	{ echo "database $(ODB)"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')"; \
-	  cd $(VIEWS) && sha1sum $(HANDOFF_FILES); } > $(VIEWS)/MANIFEST
-	cat $(VIEWS)/MANIFEST
+	  cat $(VIEWS)/checks.txt; \
+	  cd $(VIEWS) && sha1sum $(HANDOFF_FILES); } > $(VIEWS)/MANIFEST; \
+	cat $(VIEWS)/checks.txt; \
+	exit $$status
 
-view-checks: check-abstract check-model tap-check
+view-checks: $(VIEW_CHECKS)
 
 # VIEWS
 views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v \
@@ -104,6 +112,16 @@ tap-check-fails:
 # Pins on their edges and layers, supply pins on M8 and M9 under the bumps, obstructions over the contents.
 check-abstract: $(VIEWS)/kiviuq_rob.lef $(BUMPS)
 	BUMPS=$(BUMPS) $(RUN_VIEWS) -log $(VIEWS)/check_abstract.log flow/views_lef_check.tcl
+
+# The check must fail on a copy with one south pin moved to the west edge and an M9 obstruction.
+check-abstract-fails: $(VIEWS)/kiviuq_rob.lef $(BUMPS)
+	rm -rf $(VIEWS)/scratch/abstract_damaged
+	mkdir -p $(VIEWS)/scratch/abstract_damaged
+	tclsh tests/cases/damage_abstract.tcl $(VIEWS)/kiviuq_rob.lef $(VIEWS)/scratch/abstract_damaged/kiviuq_rob.lef
+	! FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) BUMPS=$(BUMPS) VIEWS=$(VIEWS)/scratch/abstract_damaged $(OPENROAD) -exit -no_init \
+	  -threads 4 -log $(VIEWS)/scratch/abstract_damaged/check.log flow/views_lef_check.tcl
+	grep -q "req_valid is on the left edge in M4, expected the bottom edge in M5" $(VIEWS)/scratch/abstract_damaged/check.log
+	grep -q "M9 is obstructed" $(VIEWS)/scratch/abstract_damaged/check.log
 
 # TIMING MODEL
 # Each corner's model is timed in a wrapper against the flat database with the same constraints: port slack in

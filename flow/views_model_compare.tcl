@@ -59,32 +59,43 @@ puts $file [join $kept \n]
 close $file
 read_sdc $context_sdc
 
-proc record {} {
+proc record {stage} {
   set slacks [dict create]
+  set table [open $::scratch/ports_model_${::corner}_$stage.tsv w]
   foreach port [get_ports *] {
-    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    set slack [list [get_property $port slack_max] [get_property $port slack_min]]
+    dict set slacks [get_full_name $port] $slack
+    puts $table [join [linsert $slack 0 [get_full_name $port]] \t]
   }
+  close $table
   return $slacks
 }
-set model_plain [record]
+set model_plain [record plain]
 foreach line $derates {
   eval $line
 }
-set model_derated [record]
+set model_derated [record derated]
 
 # CLOCK INSERTION OF THE MODEL
+# Each clock pin has a min_clock_tree_path and a max_clock_tree_path for each group of registers that one edge
+# of the clock reaches with one transition; the extremes are compared.
 set file [open $library]
-set text [read $file]
-close $file
 set insertion [dict create]
-foreach {all pin body} [regexp -all -inline {pin\("(\w+)"\) \{(.*?)\n    \}} $text] {
-  foreach kind {max min} {
-    if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-0-9.eE\]+)\"\\)" \
-        $body -> value]} {
-      dict set insertion $pin $kind $value
-    }
+set pin ""
+set kind ""
+set edge ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*pin\("(\w+)"\)} $line -> pin]} {
+    set kind ""
+  } elseif {[regexp {timing_type : (max|min)_clock_tree_path;} $line -> kind]} {
+  } elseif {[regexp {timing_type :} $line]} {
+    set kind ""
+  } elseif {[regexp {^\s*(cell_rise|cell_fall)} $line -> edge]} {
+  } elseif {$kind ne "" && [regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
+    dict lappend insertion $pin,$kind $value
   }
 }
+close $file
 
 # COMPARISON
 proc unconstrained {slack} {
@@ -96,6 +107,7 @@ proc compare {stage model} {
   set where_setup ""
   set where_hold ""
   set compared 0
+  set above 0
   set disagree 0
   set file [open $::scratch/ports_flat_${::corner}_$stage.tsv]
   while {[gets $file line] >= 0} {
@@ -116,6 +128,10 @@ proc compare {stage model} {
       }
       incr compared
       set difference [expr {$modelled - $flat}]
+      if {abs($difference) > $::tolerance} {
+        incr above
+        lappend ::differences [list $difference $name $check $flat $modelled]
+      }
       upvar 0 worst_$check worst where_$check where
       if {abs($difference) > abs($worst)} {
         set worst $difference
@@ -124,13 +140,19 @@ proc compare {stage model} {
     }
   }
   close $file
-  return [list $worst_setup $where_setup $worst_hold $where_hold $compared $disagree]
+  return [list $worst_setup $where_setup $worst_hold $where_hold $compared $disagree $above]
 }
 
 set errors 0
-lassign [compare plain $model_plain] setup setup_port hold hold_port compared disagree
+set differences {}
+lassign [compare plain $model_plain] setup setup_port hold hold_port compared disagree above
 incr errors $disagree
 puts [format "RESULT %s_port_arcs_compared = %d" $corner $compared]
+puts [format "RESULT %s_port_arcs_above_tolerance = %d" $corner $above]
+foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $differences {
+    lreplace $entry 0 0 [expr {abs([lindex $entry 0])}]}]] 0 9] {
+  puts [format "  %s %s: database %.1f ps, model %.1f ps" {*}[lrange $entry 1 end]]
+}
 puts [format "RESULT %s_setup_largest_difference_ps = %.1f (%s)" $corner $setup $setup_port]
 puts [format "RESULT %s_hold_largest_difference_ps = %.1f (%s)" $corner $hold $hold_port]
 foreach figure [list $setup $hold] {
@@ -145,14 +167,15 @@ set clocks 0
 while {[gets $file line] >= 0} {
   lassign [split $line \t] name latest earliest
   if {![regsub {^clock:} $name {} clock]} continue
-  if {![dict exists $insertion $clock max] || ![dict exists $insertion $clock min]} {
+  if {![dict exists $insertion $clock,max] || ![dict exists $insertion $clock,min]} {
     puts "ERROR: the model gives no clock tree path for $clock"
     incr errors
     continue
   }
   incr clocks
   foreach kind {max min} flat [list $latest $earliest] {
-    set modelled [dict get $insertion $clock $kind]
+    set values [dict get $insertion $clock,$kind]
+    set modelled [tcl::mathfunc::$kind {*}$values]
     set difference [expr {$modelled - $flat}]
     puts [format "RESULT %s_%s_insertion_%s_ps = %.1f model, %.1f database" $corner $clock $kind $modelled $flat]
     if {abs($difference) > $tolerance} {
@@ -168,7 +191,9 @@ if {!$clocks} {
 
 # The model carries no derate. With the SDC's derates applied to the model instance and to the flat design
 # alike, the difference is what an integrating level that derates the block's arcs will see.
-lassign [compare derated $model_derated] setup setup_port hold hold_port
+set differences {}
+lassign [compare derated $model_derated] setup setup_port hold hold_port compared disagree above
+puts [format "RESULT %s_derated_port_arcs_above_tolerance = %d" $corner $above]
 puts [format "RESULT %s_derated_setup_largest_difference_ps = %.1f (%s)" $corner $setup $setup_port]
 puts [format "RESULT %s_derated_hold_largest_difference_ps = %.1f (%s)" $corner $hold $hold_port]
 

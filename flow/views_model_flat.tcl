@@ -7,14 +7,36 @@ read_spef $views/kiviuq_rob_$corner.spef
 
 # PARASITICS
 # Every net with a load must carry the extracted wires of the delivered SPEF.
-report_parasitic_annotation > $scratch/annotation_$corner.txt
+report_parasitic_annotation -report_unannotated > $scratch/annotation_$corner.txt
 set report [open $scratch/annotation_$corner.txt]
 set annotation [read $report]
 close $report
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "report_parasitic_annotation: unread report $scratch/annotation_$corner.txt"
 }
-puts "SPEF $corner: $unannotated unannotated drivers"
+# A driver whose net has no load needs no parasitics: repair can leave such a buffer behind.
+set block [ord::get_db_block]
+set unloaded 0
+set missing {}
+regexp {unannotated drivers\.\n(.*?)Found} $annotation -> listed
+foreach pin_name $listed {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> instance pin]} {
+    lappend missing $pin_name
+    continue
+  }
+  set net [[[$block findInst $instance] findITerm $pin] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    incr unloaded
+  } else {
+    lappend missing $pin_name
+  }
+}
+puts "SPEF $corner: $unannotated unannotated drivers ($unloaded without a load), $partial partially annotated"
+if {[llength $missing] || $partial} {
+  puts $annotation
+  error "$views/kiviuq_rob_$corner.spef leaves loaded drivers without parasitics: [lrange $missing 0 9]"
+}
 
 # CONSTRAINTS
 # The model's SDC with every port delay taken against its clock port instead of a register's clock pin, so
@@ -23,7 +45,7 @@ proc port_referenced {sdc_file} {
   set file [open $sdc_file]
   set text [string map [list "\\\n" " "] [read $file]]
   close $file
-  regsub -all {\s-reference_pin\s+(\[[^\]]*\]|\S+)} $text {} text
+  regsub -all {\s-reference_pin\s+(\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $text {} text
   return $text
 }
 set flat_sdc $scratch/model_flat_$corner.sdc
@@ -34,26 +56,46 @@ read_sdc $flat_sdc
 
 # PORTS AND CLOCK INSERTION
 # First without derates, as write_timing_model writes the arcs, then with the SDC's derates as signed off.
+# Supply ports have no timing, and the clock ports are compared by their insertion delay.
+set skipped {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend skipped [$bterm getName]
+  }
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped [get_full_name $source]
+  }
+}
+
 proc record {stage} {
   set table [open $::scratch/ports_flat_${::corner}_$stage.tsv w]
   foreach port [get_ports *] {
-    if {[get_property $port direction] eq "internal"} continue
+    if {[get_full_name $port] in $::skipped} continue
     puts $table "[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]"
   }
-  # Clock insertion is the rising arrival at the registers of each clock, as the model's clock tree paths give it.
+  # Clock insertion is the latency that report_clock_latency gives at the registers, over both edges of the
+  # clock and both transitions at the pins.
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
+    set report_file $::scratch/latency_${::corner}_$name.txt
+    report_clock_latency -clock $clock -digits 3 > $report_file
+    set file [open $report_file]
+    set report [read $file]
+    close $file
     set latest ""
     set earliest ""
-    foreach pin [all_registers -rise_clock $clock -clock_pins] {
-      set late [get_property $pin arrival_max_rise]
-      set early [get_property $pin arrival_min_rise]
+    foreach {all early late} [regexp -all -inline {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report] {
       if {$latest eq "" || $late > $latest} {
         set latest $late
       }
       if {$earliest eq "" || $early < $earliest} {
         set earliest $early
       }
+    }
+    if {$latest eq ""} {
+      error "report_clock_latency gave no latency for $name"
     }
     puts $table "clock:$name\t$latest\t$earliest"
   }
