@@ -3,7 +3,7 @@ Kiviuq-ROB interface
 
 Kiviuq-ROB is the read reorder buffer of one HBM3 channel. The channel scheduler allocates a slot for every read it issues, the two pseudo-channels return the two 256-bit sectors of each 64-byte line in any order, and the block releases whole lines to the partition crossbar in allocation order within each ordering stream. This document describes what is seen at the ports and registers. The block's insides are described in the specification.
 
-There are 256 slots. Each line's data is held in one of four banks, and each request's header is held in a header macro. ``NUM_STREAMS`` ordering streams are provided (8 unless stated otherwise, accepted 6 to 12).
+There are 256 slots. Each line's data is held in one of four banks, and each request's header is held in a header macro. ``NUM_STREAMS`` ordering streams are provided. The specification accepts 6 to 12, and the released design has 6.
 
 Clocks and timing conventions
 -----------------------------
@@ -415,8 +415,8 @@ Register map
    * - 0x00
      - ``ID``
      - RO
-     - 0x524F_0108
-     - bits [31:8] 0x524F01, bits [7:4] 0, bits [3:0] ``NUM_STREAMS`` (the reset value shown is for 8 streams)
+     - 0x524F_0106
+     - bits [31:8] 0x524F01, bits [7:4] 0, bits [3:0] ``NUM_STREAMS``
    * - 0x04
      - ``CONTROL``
      - RW
@@ -492,7 +492,7 @@ The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-I
    * - 1000
      - ``MBIST_CONTROL``
      - 1
-     - 0
+     - running (bit 1 of ``MBIST_STATUS``)
      - a 1 starts a memory BIST run, a 0 does nothing
    * - 1001
      - ``MBIST_STATUS``
@@ -507,7 +507,7 @@ The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-I
 
 ``IDCODE`` is version 1 in bits [31:28], part number 0x4B52 in bits [27:12], manufacturer 0 in bits [11:1] and 1 in bit 0.
 
-``MBIST_STATUS`` captures the value {fail[8:0], done, running, pass}. Bit 0 is the first bit out on ``tdo``.
+``MBIST_STATUS`` captures the value {fail[8:0], done, running, pass}. Bit 0 is the first bit out on ``tdo``. A passing run reads 0x005, a run in progress 0x002, and a failing run 0x004 with the fail bits added from bit 3 (0x804 when only the header macro fails).
 
 .. list-table::
    :header-rows: 1

@@ -98,6 +98,8 @@ Clock gates (``rob_clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``s
      - 450
      - registered counter events and the synchronized register request
 
+After the tree is built, every tree buffer that drives five loads or more and stands more than 60 um from the median of its loads is moved to that median, before the macros' clock pins are hung on the tree. The clean pass moved two such buffers, 102 and 117 um, which had made the south-edge return registers the latest sinks. A chain of delay buffers at the ``cfg_clk`` port brings the mean ``cfg_clk`` insertion to within a few picoseconds of ``clk``'s, because the scan modes time the two clocks together.
+
 The port input registers (about 580 flops), the output head register, the allocation pointer, the handshake outputs and the synchronizers stay on the free-running branch. A gate enabled by an input register's own valid would drop the first transfer after idle. When idle, with ``clk`` running and no traffic, about 1,400 of 10,000 flops still see the clock. The idle limit is 15% of full-load standard-cell power, and the idle power script measures it.
 
 Resets and crossings
@@ -245,13 +247,13 @@ Power grid and IR drop
 
 Signals use M1 to M7. M8 and M9 carry the supplies, and a macro grid joins the macros' M4 supply pins through M5 straps.
 
-We model the bumps as follows, an assumption that the chip's package plan must confirm. The bumps sit at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, so each rail has one bump per 5,000 um\ :sup:`2` and no point inside the array is more than 50 um from a bump of either rail. Over a 240 x 160 um die the grid has 15 sites, 8 of one rail and 7 of the other. Each rail's M9 straps run through all of its bumps. A bump's landing pad is taken as 16 um, and the feed points of the IR analysis are the points of the rail's M9 straps under that pad. A single feed point per bump reads about 3.5% on this grid, which is why the feed is spread over the pad.
+We model the bumps as follows, an assumption that the chip's package plan must confirm. The bumps sit at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, so each rail has one bump per 5,000 um\ :sup:`2` and no point inside the array is more than 50 um from a bump of either rail. Over the released die of 260.01 x 173.34 um the array has 20 sites in 5 columns and 4 rows, 10 of each rail. Each rail's M9 straps run through all of its bumps. A bump's landing pad is taken as 16 um, and the feed points of the IR analysis are the points of the rail's M9 straps under that pad. A single feed point per bump reads about 3.5% on this grid, which is why the feed is spread over the pad.
 
 The limit is a static drop of 3% per rail at 1.25 times the power of the full-bandwidth workload. Static drop is linear in current, so the check runs at the workload's own power against 2.4%.
 
 Macro power at every-cycle access is estimated at 2.5 mW per data macro and 1.5 mW for the header. The macros' Liberty already charges 1.345 pJ per clock edge, which at 850 MHz is 2.29 mW per data macro and 4.57 mW for the header with its two clocks. Sign-off therefore adds only the difference, 0.21 mW per data macro and nothing for the header, 1.7 mW in all on top of the Liberty's 22.9 mW. The standard-cell power comes from the activity of the sustained workload run. These figures rest on the macros' abstract model and are estimates.
 
-The block is one flat level. The whole limit belongs to its own grid, from the feed points down, and there is no hierarchy to time flat.
+The block is one flat level, and the whole 3% belongs to its own grid, from the feed points down. The drop in the package, the bumps and any chip metal above the block's M9 adds to it, so the chip's budget must hold that drop outside the block's share. There is no hierarchy inside the block to time flat.
 
 Timing budgets
 --------------
@@ -356,7 +358,7 @@ Test
 ----
 
 Scan
-   Every ``clk`` and ``cfg_clk`` flop is scanned except the reset synchronizers. The TAP flops are not scanned. With 8 streams this is about 9,950 flops including the 9 test-point flops, in 16 chains of about 622 flops, all lengths within 8 flops of each other. At the tester's 100 MHz a chain load takes 6.2 us. A ``DLLx1`` lockup latch goes at every change of clock domain or of root clock-gate branch along a chain.
+   Every ``clk`` and ``cfg_clk`` flop is scanned except the reset synchronizers. The TAP flops are not scanned. At the released 6 streams this is 8,991 flops including the 9 test-point flops, in 15 chains of 562 flops and one of 561 (``runs/clean-pass.rst``). At the tester's 100 MHz a chain load takes 5.6 us. A ``DLLx1`` lockup latch goes at every change of clock domain or of root clock-gate branch along a chain.
 
    The flow swaps each flop for its ``SDFH`` twin before global placement and stitches the chains after placement (``flow/scan.tcl``). The flops are grouped by clock branch (the port and the clock gate nearest it), each group is ordered in a serpentine over 5.4 um rows, and the ``cfg_clk`` group comes first, so that every chain ends on a ``clk`` flop and ``scan_out``, timed against ``clk``, crosses no domain. The sequence is cut into 16 chains whose lengths differ by one flop at most, and a lockup latch clocked by the launching flop's clock goes in wherever the branch changes. A chain that would end on a synchronizer's first stage swaps its last two flops. ``SDFH`` has only ``QN``, so each flop inverts the shifted bit. ``make scan-chains`` traces the chains from the final database into the hand-off's chain file (chain, position, instance, flop or lockup, clock port, clock gate, inversion from ``scan_in``), and fails on a flop on no chain, a branch change without a latch, a chain ending on a synchronizer's first stage or lengths more than 8 flops apart.
 
@@ -367,6 +369,8 @@ Test points
 
 Memory BIST
    One March C- controller in the ``clk`` domain runs all nine macros in parallel at 850 MHz, with a solid and a checkerboard background, 64 words for the data macros and 128 for the header. Each macro has a sticky fail bit. The run is started and read through the TAP, and it must pass all nine macros in simulation of the routed netlist and fail the header macro's model with one stuck bit. The registers are in the interface document, section Test access port.
+
+   The opcodes, register lengths, fields and status codes are kept in one table (``flow/tap_registers.tcl``). A generator checks the table against the RTL and writes from it the test team's ICL and PDL and the constants with which the memory BIST testbench drives the TAP, so that the delivered description is the one the simulation of the routed netlist has exercised. The testbench also reads ``IDCODE`` and shifts through ``BYPASS``.
 
 Stream count
 ------------
@@ -445,3 +449,5 @@ RTL freeze
 The RTL is frozen at commit 1ca93a2, merged to the main line as c064f58. Later RTL changes need a reason from a report, a review or a failing test.
 
 The full pass called for one RTL change, in the ordering unit. After global routing of the RTL of 4f8a68a the func setup slack at SS was -123 ps on the stream-pointer loop (``order.next_oldest``) and -129 ps on the grant's clearing of the sector-in bits (``order.in1``). Since 1ca93a2 the grant's per-stream select is split into 16-slot groups, proved equal to the flat select, which gained about 30 ps at placement. The rest came from the flow. Scan flops had been kept from sizing, and the worst paths after global routing started at ``SDFHx1`` flops driving 16 fF with 200 ps of slew. With the scan flops sizable and a setup repair by sizing after global routing, the frozen RTL reached -34.4 ps with a TNS of -0.06 ns before detailed routing (``runs/freeze-pass.rst``). The full pass called for no change in scan, reset or crossings. The scan chains, lockup latches, clock trees, the ``cfg_clk`` tree latency and the hold repair are settled in the flow, and the crossings are those the RTL already had.
+
+Since the freeze the layout has closed further through the flow alone, with the RTL unchanged. The global-route stage repairs design rules with a 20% slew margin, hold is repaired a second time on global-route estimates, the clock tree moves far branch buffers to their loads, and the ECO stage swaps threshold flavours on the routed database without touching a wire. The clean pass (``runs/clean-pass.rst``) met setup in every mode and corner (func +5.8 ps at SS). It leaves hold at FF (-18.2 ps on 10 macro write-data endpoints), slew, clock skew and two unbounded crossings open, and the integration notes list them with their figures.

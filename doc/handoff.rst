@@ -1,0 +1,134 @@
+Kiviuq-ROB hand-off views
+=========================
+
+``make handoff`` writes the views of one database into ``build/handoff/``. The database is ``ODB`` (default ``build/flow/6_final.odb``) with its GDS, and the target runs every check below whether or not another fails. ``MANIFEST`` then records the database, the commit, the verdict of each check and the checksum of every delivered file, and ``make handoff`` fails if any check failed. Each view is written in an OpenROAD session of its own with four threads.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``kiviuq_rob.gds``
+     - copy of the flow's GDS of the same database
+   * - ``kiviuq_rob.lef``
+     - abstract: outline, every signal pin on its edge and layer, ``VDD`` and ``VSS`` on M8 and M9, obstructions on M1 to M7 over the whole block
+   * - ``kiviuq_rob.v``
+     - gate netlist, without taps and other cells that have no logic
+   * - ``kiviuq_rob_supply.v``
+     - netlist with supply pins, taps included
+   * - ``kiviuq_rob_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models at SS, FF and TT, each written in a session that loads only that corner's cells, from the func SDC without its driving cells, with port arcs and each clock's insertion delay
+   * - ``kiviuq_rob_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - parasitics, extracted once (the platform's rules hold one process corner) and delivered under each corner's name
+   * - ``kiviuq_rob_func.sdc`` and ``_shift``, ``_capture``, ``_mbist``, ``_tap``
+     - constraints per mode as OpenSTA reads them on this database, port budgets tied to the register nearest the mean clock arrival
+   * - ``kiviuq_rob_scan_chains.tsv``
+     - every element of the 16 chains in shift order: flop or lockup latch, its clock port and clock gate, and whether the bit is inverted from ``scan_in``
+   * - ``kiviuq_rob_scan_summary.tsv``
+     - one line a chain: scan-in and scan-out port, flops, lockup latches, inversion at ``scan_out``
+   * - ``kiviuq_rob.icl``, ``kiviuq_rob.pdl``
+     - IEEE 1687 description of the TAP and the memory BIST registers, and procedures that read ``IDCODE`` and run the memory BIST
+   * - ``kiviuq_rob_bumps.csv``
+     - the bump sites that the power grid was designed for
+   * - ``MANIFEST``
+     - database, commit, check verdicts, checksums
+
+The ICL, the PDL and the memory BIST testbench's TAP constants (``tb/netlist/tap_registers.vh``) are all generated from one table, ``flow/tap_registers.tcl``, by ``flow/tap_views.tcl``. ``make tap-registers`` writes the testbench's copy, which is committed.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - view
+     - check
+     - make target
+   * - abstract
+     - Every port of the database has exactly one pin, on the south edge in M5 (``ret0_*``, ``ret1_*``, ``req_*``), the north edge in M5 (``rel_*``) or the west edge in M4, and every pin is a port. The size equals the die. ``VDD`` and ``VSS`` have pins on M8 and M9 only, and every bump site has an M9 pin of its own net under its pad. M1 to M7 are obstructed over everything placed in the block, M8 and M9 not at all.
+     - ``check-abstract``, and ``check-abstract-fails`` on a copy with one pin moved and an M9 obstruction added
+   * - timing model
+     - For SS and FF, the model is instantiated in a wrapper with the ports of the delivered netlist and timed in OpenSTA with the func SDC, and the flat database is timed in OpenROAD with its SPEF and the same SDC. Port delays are taken against the clock ports in both, because a register pin of the block does not exist in the wrapper. The worst setup and hold slack of every port and the earliest and latest insertion of every clock must agree within ``MODEL_TOLERANCE_PS`` = 10 ps, about the hold uncertainty of 8 ps, without derates, because the model carries none. A port timed in only one of the two fails. The same comparison with the SDC's derates applied to both is printed as a figure.
+     - ``check-model``, and ``check-model-fails`` with the SS model held against the FF database
+   * - parasitics
+     - In the same flat session, every driver with a load must be annotated from the delivered SPEF (``report_parasitic_annotation``).
+     - ``check-model``
+   * - TAP description
+     - The table is checked against the RTL (instruction register length, Capture-IR value, instruction after Test-Logic-Reset, opcodes, ``IDCODE``, the status register's fields and order, the control register's capture, the fail bit of each macro), and the committed testbench constants must equal what the table gives. The memory BIST simulation of the routed netlist (``make mbist-sim``) drives the TAP with those constants, reads ``IDCODE`` and shifts through ``BYPASS``.
+     - ``tap-check``, and ``tap-check-fails`` on a table with the status register on another opcode and two bits swapped
+   * - scan chains
+     - ``flow/scan_chains.tcl`` traces each chain from ``scan_in`` to ``scan_out`` and fails on a flop on no chain, a change of clock branch without a lockup latch, a chain ending on a synchronizer's first stage, or lengths more than 8 flops apart. ``make scan-sim`` shifts through every chain of the final netlist.
+     - written by ``handoff``
+   * - SDC
+     - each mode's file is written by OpenSTA from the committed constraints on the same database; the sign-off times every mode from the committed constraints
+     - none of its own
+
+Results on the clock tree database
+----------------------------------
+
+The closing run's routed database was not ready, so the checks were developed on the databases of the run in progress: the abstract on the floorplan and clock tree databases, the scan chains on the scan database, and the timing models on the clock tree database (``4_cts.odb``) with parasitics estimated from placement in place of the SPEF. These figures show what the checks find, not the delivered block, and will be replaced by those of ``make handoff`` on the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS
+     - FF
+   * - clock insertion, model against database (``clk``, ``cfg_clk``, ``tck``)
+     - equal within 0.1 ps (``clk`` 309.4 to 462.2 ps)
+     - equal within 0.1 ps (``clk`` 198.3 to 318.1 ps)
+   * - data inputs, setup and hold (612 ports)
+     - equal within 0.1 ps
+     - equal within 0.1 ps
+   * - register outputs, setup (586 ports)
+     - model 0.0 to 0.4 ps optimistic
+     - model 0.0 to 0.4 ps optimistic
+   * - register outputs, hold
+     - model up to 29.3 ps optimistic
+     - model up to 18.7 ps optimistic
+   * - handshake outputs (``req_ready``, ``ret*_ready``, ``rel_valid``, ``reg_ack``), hold
+     - model 58 to 360 ps optimistic
+     - model 25 to 206 ps optimistic
+   * - ``rst_n``, ``cfg_rst_n``, recovery
+     - model 382 and 402 ps optimistic
+     - model 227 and 247 ps optimistic
+   * - ``scan_out``, setup and hold
+     - setup 15 to 44 ps optimistic, hold -17 to +10 ps
+     - setup 17 to 45 ps optimistic, hold -31 to -3 ps
+   * - ports above 10 ps
+     - 614 of 2,440 arcs, check fails
+     - 556 of 2,440 arcs, check fails
+   * - with the SDC's derates on both, largest setup difference at a data input
+     - 45.5 ps
+     - 28.2 ps
+
+The model is written by OpenSTA's ``write_timing_model``, which gives each arc one delay table for early and late analysis alike and leaves out the derates. Three faults follow, and the check fails on all three:
+
+- Hold at an output is timed with the one clock-to-output table, so it is optimistic by the difference between the late and early delays.
+- The handshake outputs fall at once when their reset is asserted, through the reset synchronizers' asynchronous reset. The model has no arc from ``rst_n`` or ``cfg_rst_n`` to these outputs, and in the database that path gives their earliest change.
+- At ``rst_n`` and ``cfg_rst_n`` the model's recovery margin exceeds the database's by about the clock insertion. The cause has not been found.
+
+Until these are mended, the chip level must time hold at the block's outputs and everything from ``rst_n``, ``cfg_rst_n`` and to ``scan_out`` flat, with ``kiviuq_rob.v`` and the SPEF, and may use the models for setup at the data ports. With its own OCV derate applied to the block's instances, the chip level sees the data inputs up to 45.5 ps optimistic at SS, because the model's capture clock insertion takes no derate.
+
+Other results on these databases:
+
+- Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan and clock tree databases.
+- Scan chains (``3_scan.odb``): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
+- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist (status 0x005, ``IDCODE`` 0x14B52001) and fails only the header macro with one stuck bit (0x804).
+
+Not checked
+-----------
+
+- The GDS is a copy. Whether it matches the database and passes DRC and LVS is the sign-off's check, not repeated here.
+- The SDC files are not read back and timed by the hand-off. The sign-off times every mode from the committed constraints, not from these files.
+- The TT model has no comparison, because sign-off times only SS and FF. It is written and timed the same way.
+- The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
+- The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
+- The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.
+- The timing models were checked on the clock tree database with estimated parasitics only. No view was built or checked from a routed database.

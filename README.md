@@ -76,7 +76,11 @@ rumur (Debian package `rumur`).
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
 | `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
-| `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make views` | the hand-off views in `build/handoff/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make handoff` | every hand-off view of `ODB` (default the final database) in `build/handoff/`, GDS, scan chains, ICL and PDL included, then their checks and a manifest with the verdicts (`doc/handoff.rst`) |
+| `make check-abstract check-model tap-check` | the hand-off's checks alone: abstract pins and obstructions, timing models against the flat database at SS and FF, the TAP table against the RTL and the testbench |
+| `make check-abstract-fails check-model-fails tap-check-fails` | each of those checks failing on a damaged input |
+| `make tap-registers` | the MBIST testbench's TAP constants, generated from `flow/tap_registers.tcl` |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
