@@ -120,7 +120,7 @@ Other results on these databases:
 
 - Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan and clock tree databases.
 - Scan chains (``3_scan.odb``): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
-- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist (status 0x005, ``IDCODE`` 0x14B52001) and fails only the header macro with one stuck bit (0x804).
+- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804).
 
 Not checked
 -----------

@@ -40,10 +40,12 @@ views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).lib $(VIEWS)/kiviuq_rob_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/kiviuq_rob_$(mode).sdc)
 
-# The views are rebuilt when the database, the scripts or the constraints change in content.
+# The views are rebuilt when the database, the scripts that write them or the constraints change in content.
+VIEW_WRITERS = flow/views_abstract.tcl flow/views_corner.tcl flow/views_model.tcl flow/views_sdc.tcl flow/views_spef.tcl \
+  flow/scan_chains.tcl flow/extraction.tcl flow/corners.tcl
 $(VIEWS)/views.stamp: FORCE
 	@mkdir -p $(VIEWS)/scratch
-	@{ sha1sum $(ODB) flow/views_*.tcl flow/scan_chains.tcl flow/extraction.tcl flow/corners.tcl constraints/*.sdc \
+	@{ sha1sum $(ODB) $(VIEW_WRITERS) constraints/*.sdc \
 	  && echo $(ODB) && $(OPENROAD) -version; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -131,7 +133,8 @@ MODEL_CHECK_CORNERS ?= slow fast
 check-model: $(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEWS)/scratch/model_check_$(corner).txt)
 	cat $^
 
-$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%.spef $(VIEWS)/scratch/func_model.sdc
+$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%.spef $(VIEWS)/scratch/func_model.sdc \
+  flow/views_model_flat.tcl flow/views_model_compare.tcl
 	rm -f $@
 	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_flat_$*.log flow/views_model_flat.tcl
 	CORNER=$* MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS) $(STA) -no_init -exit \
