@@ -79,7 +79,7 @@ Signals use M1 to M7 inside the block, and the abstract obstructs M1 to M7 over 
 Supply and bumps
 ----------------
 
-``VDD`` and ``VSS`` are pins on M9 (vertical straps, 1.6 um wide, 10 per net) and on M8 (horizontal straps, 1.6 um wide, 8 per net). The straps run in groups of four, VDD and VSS 6 um either side of each bump's centre line, so that each rail has two straps under each of its bumps.
+``VDD`` and ``VSS`` are pins on M9 (vertical straps, 1.6 um wide, 10 per net) and on M8 (horizontal straps, 1.6 um wide, 8 per net). The straps run in groups of four along every bump column (M9) and row (M8), VDD 6 um and VSS 2 um either side of the centre line, so that every bump has two straps of its own rail under its pad.
 
 The grid was designed for package bumps at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, with a 16 um landing pad. On this outline that is 20 bump sites, 5 columns at x = 30.0 to 230.0 um and 4 rows at y = 11.67 to 161.67 um (block coordinates), 10 of each rail. The sites are delivered as ``kiviuq_rob_bumps.csv`` and ``make handoff`` checks that each one lies over an M9 pin of its own net. This is an assumption that the package plan must confirm: the pitch, the pad size, the checkerboard and the position of the array relative to the block's origin. If the chip's bump array does not line up with the block, or a site of one rail falls where the block has the other, the M8 and M9 straps must be moved before the block is placed.
 
