@@ -251,6 +251,10 @@ foreach entry $macro_fails {
   lassign $entry bit name master
   puts $icl "  Attribute fail_bit_$bit = \"$name, $master\";"
 }
+foreach entry $status_codes {
+  lassign $entry value name meaning
+  puts $icl "  Attribute status_$name = \"[format %d'h%03X [register_length MBIST_STATUS] $value]: $meaning\";"
+}
 puts $icl "  Attribute run_limit_clk_cycles = \"$run_clk_cycles\";"
 puts $icl "}"
 puts $icl ""
