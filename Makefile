@@ -22,8 +22,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # CONSTRAINTS ON THE PLACED DATABASE
-early: $(BUILD)/flow/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early
+early: $(BUILD)/flow/3_1_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_gpl.odb --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
 ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early

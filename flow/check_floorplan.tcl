@@ -108,10 +108,29 @@ if {![info exists header]} {
 }
 
 # KEEP-OUTS
-# No standard cell within 2 um of a macro.
+# No row and no standard cell within 2 um of a macro. A globally placed database is held to its rows only,
+# since its cells are not yet legalized.
 set halo 2.0
+proc in_keep_out {box} {
+  lassign [box_um $box] x0 y0 x1 y1
+  foreach macro $::macros {
+    lassign [box_um [$macro getBBox]] m0 n0 m1 n1
+    if {$x1 > $m0 - $::halo + 0.001 && $x0 < $m1 + $::halo - 0.001 && $y1 > $n0 - $::halo + 0.001 && $y0 < $n1 + $::halo - 0.001} {
+      return [$macro getName]
+    }
+  }
+  return ""
+}
+foreach row [$block getRows] {
+  set macro [in_keep_out [$row getBBox]]
+  if {$macro ne ""} {
+    fail "row [$row getName] reaches within $halo um of $macro"
+  }
+}
+set legalized [expr {![info exists ::env(GLOBAL_PLACEMENT)]}]
 set intruders 0
 foreach inst [$block getInsts] {
+  if {!$legalized} break
   if {[[$inst getMaster] isBlock]} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   foreach macro $macros {

@@ -1,5 +1,5 @@
 set build $::env(FLOW_BUILD)
-read_db $build/5_1_hold.odb
+read_db $build/5_1_repair.odb
 source [file join [file dirname [info script]] corners.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -105,7 +105,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # STITCH
 # SI of each flop takes the QN of the one before it. Where the branch changes, a DLLx1 lockup latch clocked by
 # the launching flop's clock holds the bit through the high phase, so the capturing branch may be late by up to
-# half a period. Each latch starts midway between the two flops and is legalized below.
+# half a period. Each latch is placed beside the launching flop, so that the tree clusters it with that flop.
+# Placed midway, one lay at the end of a long leaf net, with 86 ps of clock slew at TT against 60.
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 set chain 0
@@ -117,9 +118,7 @@ foreach members $chains {
     lassign $item inst branch
     if {$previous_inst ne "" && $branch ne $previous_branch} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
-      lassign [$previous_inst getLocation] x0 y0
-      lassign [$inst getLocation] x1 y1
-      $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm D] connect $previous_net

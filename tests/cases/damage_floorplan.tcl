@@ -1,5 +1,5 @@
-# Damages a placed database: one macro turned, a cell in a keep-out, a release pin on the west edge.
-read_db $::env(FLOW_BUILD)/3_place.odb
+# Damages a placed database: one macro turned, a cell and a row in a keep-out, a release pin on the west edge.
+read_db $::env(ODB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {banks\\?\[0\\?\].*g_half\\?\[0} [$inst getName]]} {
@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+odb::dbRow_create $block damaged_row $site [expr {[$macro_box xMax] + 540}] [expr {[$macro_box yMin] + 2700}] R0 HORIZONTAL 10 [$site getWidth]
+puts "added a row in the keep-out"
+
 set bterm [$block findBTerm rel_valid]
 set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
