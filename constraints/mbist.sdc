@@ -16,23 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 # QN is 0 while the controller runs.
 set_case_analysis 0 [get_pins mbist.running_reg/QN]
 
-# SCAN DATA INPUTS
-# A scan flop takes SI only while SE is high, and scan_en holds every SE low in this mode, so no path into SI
-# is functional. The Liberty of the scan flops has no condition on the SI checks, so they are cut within each
-# clock. The SI pins exist once the scan flops are swapped in, after global placement.
-set scan_data_inputs [get_pins -quiet */SI]
-if {[llength $scan_data_inputs]} {
-  foreach clock {clk cfg_clk} {
-    set_false_path -from [get_clocks $clock] -through $scan_data_inputs -to [get_clocks $clock]
-  }
-
-  # Where a chain passes between clk and cfg_clk, the SI path is bounded like any other crossing.
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -through $scan_data_inputs -to [get_clocks cfg_clk]
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -through $scan_data_inputs -to [get_clocks clk]
-  # Asynchronous clocks, no hold check
-  set_false_path -hold -from [get_clocks clk] -through $scan_data_inputs -to [get_clocks cfg_clk]
-  set_false_path -hold -from [get_clocks cfg_clk] -through $scan_data_inputs -to [get_clocks clk]
-}
+source [file join [file dirname [info script]] scan_inputs.sdc]
 
 # PORT BUDGETS
 set return_budget 470
