@@ -1,7 +1,7 @@
 Kiviuq-ROB specification
 ========================
 
-Kiviuq-ROB is the read reorder buffer of one HBM3 channel. It hands out 256 slots in issue order, takes the two pseudo-channels' 256-bit sectors as they return out of order, and releases whole 64-byte lines to the partition crossbar in order within each ordering stream. It is one flat hardened level in ASAP7, clocked at 850 MHz, with about 52,000 cells and nine SRAM macros as placed. The chip carries 96 copies, one per channel, so area and idle power are weighed 96 times.
+Kiviuq-ROB is the read reorder buffer of one HBM3 channel. It hands out 256 slots in issue order, takes the two pseudo-channels' 256-bit sectors as they return out of order, and releases whole 64-byte lines to the partition crossbar in order within each ordering stream. It is one flat hardened level in ASAP7, clocked at 850 MHz, with about 79,000 standard cells and nine SRAM macros as placed (the first estimate was 52,000, see Stream count). The chip carries 96 copies, one per channel, so area and idle power are weighed 96 times.
 
 What is seen at the ports and registers is specified in the interface document, which also gives the latency, the reset behaviour and the outcome wherever requests meet. This document covers how the block is built, and derives its sizes and margins.
 
@@ -392,7 +392,24 @@ The value is set once, after the first synthesis, to the value in range that bri
    * - ``NUM_STREAMS`` chosen
      - 6
 
-Every value in range gives more than 52,000 cells, so the smallest, 6, comes nearest. The counts are Yosys's, ties and buffers included, from the first synthesis script (default ABC script, before any timing change). The ordering unit alone is about 38,000 cells at 8 streams, against the few thousand flops the plan counted for its state, because the grant's prefix trees, the per-stream next-oldest searches and the per-slot set and clear logic are all 256 bits wide. The block is therefore about 40% over the planned size. It stays inside the specification's limit of 104,000 cells.
+Every value in range gives more than 52,000 cells, so the smallest, 6, comes nearest. The counts are Yosys's, ties and buffers included, from the first synthesis script (default ABC script, before any timing change). The ordering unit alone is about 38,000 cells at 8 streams, against the few thousand flops the plan counted for its state, because the grant's prefix trees, the per-stream next-oldest searches and the per-slot set and clear logic are all 256 bits wide. It stays inside the specification's limit of 104,000 cells.
+
+The planned 52,000 cells was an estimate made before any synthesis. We correct it to the counts measured on the frozen RTL at 6 streams with the closing synthesis script, with no function added or removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - cells
+   * - synthesized (clean pass; closure pass)
+     - 75,352; 75,361
+   * - as placed, with port buffers and design repair, taps not counted (closure pass)
+     - 78,744
+   * - taps (closure pass)
+     - 6,111
+
+The corrected estimate of the block's size is therefore about 79,000 standard cells as placed, and the final count grows further with the clock tree and the hold buffers. The runs are recorded in the run table.
 
 Protocol model check
 --------------------

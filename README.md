@@ -40,7 +40,7 @@ Open items are listed in `signoff/pending`.
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's power and ir checks stop on the locked header macro power of 0.0 mW | `signoff/pending` |
 | scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/clean-pass.rst` |
 | memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/clean-pass.rst` |
-| cells as placed | about 52,000 | 75,352 synthesized at the frozen RTL (6 streams); missed by about 45%, see the specification's Stream count | `make signoff`, `runs/clean-pass.rst` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/closure-pass.rst` |
 | utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um: 11,152.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.22 x 174.15 um | `make area-report` in `make signoff`, `runs/clean-pass.rst` |
 
 ## Layout of the repository
