@@ -26,14 +26,14 @@ early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants coverage gpl check-floorplan check-floorplan-fails early
+ci: bench mutants coverage clock-gate-sim clock-gate-sim-fails gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
 # Every result is rebuilt from the committed files, then every sign-off check runs and, beside it, the
 # project's own checks of the final database and netlist, one after another, logged to own_checks.log. All of
 # them run even when one fails. The sign-off's timing audits take about an hour a mode on this block, which
 # the own checks fit into.
-OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-skew slvt-share idle-power area-report
+OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-netsim clock-skew slvt-share idle-power area-report
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. make does not hand
 # its -o options to the own checks' make: give them again in OWN_MAKE_ARGS.

@@ -6,9 +6,9 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 VERILATOR ?= verilator
 
-.PHONY: netsim scan-sim xprop-sim mbist-sim latency-sim netlist-vcd
+.PHONY: netsim scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-sim clock-gate-netsim clock-gate-sim-fails
 
-netsim: scan-sim xprop-sim mbist-sim latency-sim netlist-vcd
+netsim: scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-netsim
 
 # CELL MODELS
 # Every standard cell of the three threshold flavours comes from its SS Liberty. The clock gate and the
@@ -154,3 +154,59 @@ netlist-vcd: $(NETSIM_BUILD)/bench_trace/Vnetsim_top
 	    && grep -q 'scope module nets' $(NETSIM_BUILD)/$$run.vcd \
 	    || { echo "vcd.txt: $$run run failed, see $(NETSIM_BUILD)/$$run.log"; exit 1; }; \
 	done
+
+# CLOCK GATE ACTIVITY
+# The top-level testbench runs with a watch on the outputs of the five root clock gates. In the idle run each
+# gate must pass no edge in the idle window and, except the MBIST gate, pass edges under the traffic after it.
+# In the TAP run the MBIST gate must pass edges during the memory BIST run. clock-gate-sim watches the RTL,
+# clock-gate-netsim the gate cells of NETLIST, and the latter fails first on a gate cell that the netlist lacks.
+GATE_CELLS = order.u_order_gate returns.u_stage_gate release_port.u_queue_gate registers.register_gate mbist.bist_gate
+GATE_FILES_rtl = tb/netlist/clock_gate_cells.v tb/models/fakeram7_64x256.v tb/models/fakeregfile_128x64.v \
+	$(RTL_FILES) tb/netlist/clock_gate_nets_rtl.v
+GATE_FILES_netlist = $(NETSIM_MODELS) $(NETLIST) tb/netlist/clock_gate_nets_netlist.v
+
+define gate_watch
+	rm -rf $(NETSIM_BUILD)/gates_$(1)
+	mkdir -p $(NETSIM_BUILD)/gates_$(1)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -fno-dfg -j 4 \
+		--top-module clock_gate_top -Mdir $(NETSIM_BUILD)/gates_$(1)/obj \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Itb tb/netlist/clock_gate_top.v \
+		tb/netlist/clock_gate_watch.v tb/kiviuq_rob_tb.sv $(GATE_FILES_$(1)) > $(NETSIM_BUILD)/gates_$(1)/build.log 2>&1 \
+		|| { tail -n 20 $(NETSIM_BUILD)/gates_$(1)/build.log; exit 1; }
+	$(NETSIM_BUILD)/gates_$(1)/obj/Vclock_gate_top +test=idle > $(NETSIM_BUILD)/gates_$(1)/idle.log 2>&1 & \
+	$(NETSIM_BUILD)/gates_$(1)/obj/Vclock_gate_top +test=tap > $(NETSIM_BUILD)/gates_$(1)/tap.log 2>&1 & \
+	wait
+	{ echo "source = $(2)"; \
+	  for run in idle tap; do sed -n "s/^GATE \([a-z]*\) /$${run}_\1 = /p" $(NETSIM_BUILD)/gates_$(1)/$$run.log; done; } \
+	  > $(NETSIM_BUILD)/gates_$(1).txt
+	@cat $(NETSIM_BUILD)/gates_$(1).txt
+	@for run in idle tap; do \
+	  grep "^GATE FAIL" $(NETSIM_BUILD)/gates_$(1)/$$run.log; \
+	  grep -q '^BENCH PASS' $(NETSIM_BUILD)/gates_$(1)/$$run.log && grep -q '^CHECK PASS' $(NETSIM_BUILD)/gates_$(1)/$$run.log \
+	    || { echo "gates_$(1).txt: $$run run failed, see $(NETSIM_BUILD)/gates_$(1)/$$run.log"; exit 1; }; \
+	done
+endef
+
+clock-gate-sim:
+	$(call gate_watch,rtl,rtl)
+
+clock-gate-netsim: $(NETSIM_BUILD)/cells.v
+	@for cell in $(GATE_CELLS); do \
+	  grep -qF "\\$$cell.gate_cell " $(NETLIST) \
+	    || { echo "clock gate $$cell.gate_cell is not in $(NETLIST), so its output cannot be watched"; exit 1; }; \
+	done
+	$(call gate_watch,netlist,$(NETLIST))
+
+# The watch must fail on a copy of the RTL whose ordering and register gates are held open.
+GATE_DAMAGED = $(NETSIM_BUILD)/damaged_rtl
+
+clock-gate-sim-fails:
+	rm -rf $(GATE_DAMAGED)
+	mkdir -p $(GATE_DAMAGED)
+	cp $(RTL_FILES) $(GATE_DAMAGED)/
+	sed -i -f tests/cases/damage_clock_gate.sed $(GATE_DAMAGED)/rob_order.v $(GATE_DAMAGED)/rob_regs.v
+	if $(MAKE) clock-gate-sim RTL_FILES="$(addprefix $(GATE_DAMAGED)/,$(notdir $(RTL_FILES)))" \
+	  NETSIM_BUILD=$(GATE_DAMAGED) > $(GATE_DAMAGED)/make.log 2>&1; then \
+	  echo "the clock gate watch passed RTL with gates held open"; exit 1; fi
+	grep "GATE FAIL order passed" $(GATE_DAMAGED)/gates_rtl/idle.log
+	grep "GATE FAIL registers passed" $(GATE_DAMAGED)/gates_rtl/idle.log

@@ -69,7 +69,7 @@ rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
+| `make ci` | lock, design, bench, mutants and coverage; the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make synth floorplan place scan cts hold grt grt-hold route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
@@ -78,6 +78,7 @@ rumur (Debian package `rumur`).
 | `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
 | `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
+| `make clock-gate-sim clock-gate-netsim` | the top-level testbench with a watch on the five root clock gates' outputs, on the RTL and on the final netlist: no edge in the idle window, edges under traffic and during a memory BIST run |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
