@@ -98,7 +98,7 @@ Clock gates (``rob_clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``s
      - 450
      - registered counter events and the synchronized register request
 
-The port input registers (about 580 flops), the output head register, the allocation pointer, the handshake outputs and the synchronizers stay on the free-running branch. A gate enabled by an input register's own valid would drop the first transfer after idle. When idle, with ``clk`` running and no traffic, about 1,400 of 10,000 flops still see the clock. The idle limit is 15% of full-load standard-cell power, and the idle power script measures it.
+The port input registers (about 580 flops), the output head register, the allocation pointer, the handshake outputs and the synchronizers stay on the free-running branch. A gate enabled by an input register's own valid would drop the first transfer after idle. When idle, with ``clk`` running and no traffic, about 1,400 of 10,000 flops still see the clock. The idle limit is 15% of full-load standard-cell power, and the idle power script measures it. A watch on the five gates' outputs under the testbench checks, on the RTL and on the final netlist, that each gate passes no edge while the block is idle and passes edges when its group has work (``make clock-gate-sim`` and ``make clock-gate-netsim``).
 
 Resets and crossings
 --------------------
