@@ -149,12 +149,124 @@ dict for {macro terms} $macros {
 global_connect
 detailed_placement
 
+# MACRO CLOCK ALIGNMENT
+# Hung beside a leaf buffer, the macros were clocked 381 to 416 ps at SS on the clean pass's final database,
+# later than most registers (330 to 400 ps), which made the skew miss and left hold short at their write data
+# (runs/clean-pass.rst). Each macro's buffer is therefore fed from the leaf's input net or one or two levels
+# further up, whichever brings the macro's arrival nearest the registers' mean. The arrival at each level is
+# predicted from the drivers' arrivals, then the choice is measured. Latency is measured as make clock-skew
+# measures it, in func, midway between the early and late arrival at SS.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+proc sink_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+      set time [expr {1e12 * [$path arrival]}]
+      if {[dict exists $found $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $side]]
+      }
+      dict set found $side $time
+    }
+    $paths finish
+  }
+  if {[dict size $found] < 2} {
+    return ""
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc update_timing {} {
+  estimate_parasitics -placement
+  with_output_to_variable ignored {
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+}
+
+proc macro_latency {buffer} {
+  set latencies {}
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    lappend latencies [sink_latency [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+  }
+  return [mean $latencies]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+update_timing
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set latency [sink_latency $pin]
+  if {$latency ne ""} {
+    lappend registers $latency
+  }
+}
+if {![llength $registers]} {
+  error "no register clock arrival could be read"
+}
+set target [mean $registers]
+puts [format "register clock arrival at SS: mean %.1f ps, %.1f to %.1f ps" $target \
+  [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+
+set choices {}
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [$block findInst macro_clkbuf_$index]
+  set net [[$buffer findITerm A] getNet]
+  set latency [macro_latency $buffer]
+  set driver [net_driver $net]
+  set base [sink_latency [get_pins [$driver getName]/Y]]
+  set best [list [expr {abs($latency - $target)}] $net $latency]
+  for {set level 1} {$level < 3} {incr level} {
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set predicted [expr {$latency - $base + [sink_latency [get_pins [$driver getName]/Y]]}]
+    if {abs($predicted - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($predicted - $target)}] $net $predicted]
+    }
+  }
+  lappend choices $buffer [lindex $best 1] $latency [lindex $best 2]
+}
+foreach {buffer net before predicted} $choices {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
+update_timing
+foreach {buffer net before predicted} $choices {
+  puts [format "%s: fed from %s, %.1f ps at SS (%.1f before, %.1f predicted)" [$buffer getName] [$net getName] \
+    [macro_latency $buffer] $before $predicted]
+}
+global_connect
+detailed_placement
+
 # CFG_CLK LATENCY
 # In the scan modes the tester runs clk and cfg_clk in phase, and the paths between them are timed like any
 # other. A chain of buffers at the cfg_clk port brings its mean latency near clk's, so these paths need no
 # hold buffers. One buffer is put in to measure its delay, then 70% of the rest, then the remainder, since the
 # delay of a buffer depends on what it drives. The chain stands beside the port and is legalized after.
-set ::clock_tree_built 1
 read_sdc constraints/capture.sdc
 set port [$block findBTerm cfg_clk]
 set port_box [$port getBBox]

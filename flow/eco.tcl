@@ -115,6 +115,87 @@ report_worst_slack -min -digits 1
 revert_for_hold mbist
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
+# HOLD BY SLOWER FLAVOURS
+# The write data of the data macros missed hold at FF by up to 18.2 ps in the clean pass, from the return
+# data stage registers, after the hold buffers of global routing (runs/clean-pass.rst). Hold buffers would
+# need new wires. Instead each endpoint still short of hold has the cells of its shortest path, from the
+# endpoint back, moved to the next slower flavour (SLVT to LVT to RVT), which keeps every wire. A swap stays
+# only while the setup slack through the cell remains above setup_margin_ps; pessimism removal is off, which
+# overstates both.
+set hold_margin_ps 3.0
+set setup_margin_ps 15.0
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$slower ne "NULL" && [$slower getWidth] == [$master getWidth]} {
+        return $slower
+      }
+      return ""
+    }
+  }
+  return ""
+}
+proc setup_slack_at {inst} {
+  set worst ""
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set slack [get_property [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"] slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc slow_for_hold {label} {
+  global hold_margin_ps setup_margin_ps
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 100000 -endpoint_path_count 1]
+    set paths {}
+    foreach path_end $ends {
+      set insts {}
+      foreach point [get_property $path_end points] {
+        set term [sta::sta_to_db_pin [get_property $point pin]]
+        if {$term eq "NULL" || ![$term isOutputSignal] || [[$term getNet] getSigType] eq "CLOCK"} continue
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend insts $inst
+      }
+      lappend paths [lreverse $insts]
+    }
+    set round_swaps 0
+    foreach insts $paths {
+      foreach inst $insts {
+        set master [$inst getMaster]
+        set slower [slower_master $master]
+        if {$slower eq ""} continue
+        $inst swapMaster $slower
+        set slack [setup_slack_at $inst]
+        if {$slack ne "" && $slack < $setup_margin_ps} {
+          $inst swapMaster $master
+        } else {
+          incr round_swaps
+        }
+      }
+    }
+    puts "$label hold, round $round: [llength $ends] endpoints below $hold_margin_ps ps, $round_swaps cells slowed"
+    incr swaps $round_swaps
+    if {!$round_swaps} break
+  }
+  return $swaps
+}
+read_sdc constraints/func.sdc
+slow_for_hold func
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+read_sdc constraints/mbist.sdc
+unset_case_analysis [get_pins mbist.running_reg/QN]
+slow_for_hold mbist
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 file delete $::keep_spef
 set sta_crpr_enabled 1
 
