@@ -40,7 +40,7 @@ Open items are listed in `signoff/pending`.
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's power and ir checks stop on the locked header macro power of 0.0 mW | `signoff/pending` |
 | scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/clean-pass.rst` |
 | memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/clean-pass.rst` |
-| cells as placed | about 52,000 | 75,352 synthesized at the frozen RTL (6 streams); missed by about 45%, see the specification's Stream count | `make signoff`, `runs/clean-pass.rst` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/closure-pass.rst` |
 | utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um: 11,152.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.22 x 174.15 um | `make area-report` in `make signoff`, `runs/clean-pass.rst` |
 
 ## Layout of the repository
@@ -69,7 +69,7 @@ rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
+| `make ci` | lock, design, bench, mutants and coverage; the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make synth floorplan place scan cts hold grt grt-hold route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
@@ -82,6 +82,7 @@ rumur (Debian package `rumur`).
 | `make check-abstract-fails check-model-fails tap-check-fails` | each of those checks failing on a damaged input |
 | `make tap-registers` | the MBIST testbench's TAP constants, generated from `flow/tap_registers.tcl` |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
+| `make clock-gate-sim clock-gate-netsim` | the top-level testbench with a watch on the five root clock gates' outputs, on the RTL and on the final netlist: no edge in the idle window, edges under traffic and during a memory BIST run |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
