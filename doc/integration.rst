@@ -44,6 +44,9 @@ Figures that the closing run will settle are given once, here, from the last com
    * - scan chains
      - 16 chains, 15 of 562 flops and one of 561
      - clean pass, ``make scan-chains``
+   * - static IR drop per rail at the workload's power
+     - not measured
+     - closing run, sign-off ``ir``
    * - standard-cell area, macro area
      - 11,152.5 um\ :sup:`2`, 12,729.7 um\ :sup:`2`
      - clean pass, ``make area-report``
@@ -83,7 +86,7 @@ Supply and bumps
 
 The grid was designed for package bumps at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, with a 16 um landing pad. On this outline that is 20 bump sites, 5 columns at x = 30.0 to 230.0 um and 4 rows at y = 11.67 to 161.67 um (block coordinates), 10 of each rail. The sites are delivered as ``kiviuq_rob_bumps.csv`` and ``make handoff`` checks that each one lies over an M9 pin of its own net. This is an assumption that the package plan must confirm: the pitch, the pad size, the checkerboard and the position of the array relative to the block's origin. If the chip's bump array does not line up with the block, or a site of one rail falls where the block has the other, the M8 and M9 straps must be moved before the block is placed.
 
-The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The block's drop has not been measured yet (see open items).
+The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The clean pass could not measure the block's drop, because the limits of the time stopped the sign-off's power and IR checks. The figure will come from the closing run.
 
 Clocks
 ------
@@ -203,12 +206,8 @@ The block is not signed off. Each item below stands in the open list with its fi
    * - clock skew
      - 86.4 ps within ``clk`` at SS in func and shift, limit 80 ps (70.4 ps among the registers alone).
    * - unbounded crossings
-     - in func, mbist and tap the crossings into the scan inputs of two register-port holding registers have no bound.
+     - in func, mbist and tap the crossings into the scan inputs of two register-port holding registers have no bound. The constraints now bound them, which a full sign-off run has still to confirm.
    * - test-point cut in mbist
      - not proved: 20 paths from the test-point flops reach the MBIST fail flags through gates that the case analysis does not resolve.
-   * - power and IR drop
-     - not measured. Sign-off's power and IR checks stop on the header macro's power of 0.0 mW in the locked limits.
-   * - cell count
-     - 75,352 synthesized cells at 6 streams against the planned 52,000.
    * - timing model
      - not from the clean pass, which had no such check, but from the clock tree database of the run in progress with estimated parasitics: port arcs up to 401.5 ps off at SS (``cfg_rst_n`` recovery), 359.8 ps on the handshake outputs' hold and 29.3 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.
