@@ -68,10 +68,10 @@ Checks
      - each mode's file is written by OpenSTA from the committed constraints on the same database; the sign-off times every mode from the committed constraints
      - none of its own
 
-Results on the clock tree database
-----------------------------------
+Results on the routed database
+------------------------------
 
-The closing run's routed database was not ready, so the checks were developed on the databases of the run in progress: the abstract on the floorplan and clock tree databases, the scan chains on the scan database, and the timing models on the clock tree database (``4_cts.odb``) with parasitics estimated from placement in place of the SPEF. These figures show what the checks find, not the delivered block, and will be replaced by those of ``make handoff`` on the final database.
+The closing run's final database was not ready, so the checks were run on the databases of that run as they appeared: the abstract on the floorplan, clock tree and routed databases, the scan chains on the scan and routed databases, and the views and timing models on the routed database before its ECO (``5_2_route.odb``) with extracted parasitics. These figures show what the checks find, and will be replaced by those of ``make handoff`` on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -80,47 +80,55 @@ The closing run's routed database was not ready, so the checks were developed on
    * - check
      - SS
      - FF
-   * - clock insertion, model against database (``clk``, ``cfg_clk``, ``tck``)
-     - equal within 0.1 ps (``clk`` 309.4 to 462.2 ps)
-     - equal within 0.1 ps (``clk`` 198.3 to 318.1 ps)
+   * - clock insertion, model against database
+     - equal within 0.1 ps: ``clk`` 272.7 to 397.0 ps, ``cfg_clk`` 379.5 to 434.8 ps, ``tck`` 68.9 to 103.9 ps
+     - equal within 0.1 ps: ``clk`` 169.5 to 245.1 ps, ``cfg_clk`` 212.8 to 227.8 ps, ``tck`` 48.0 to 66.5 ps
    * - data inputs, setup and hold (612 ports)
      - equal within 0.1 ps
      - equal within 0.1 ps
    * - register outputs, setup (586 ports)
-     - model 0.0 to 0.4 ps optimistic
-     - model 0.0 to 0.4 ps optimistic
+     - model up to 0.7 ps optimistic
+     - model up to 0.7 ps optimistic
    * - register outputs, hold
-     - model up to 29.3 ps optimistic
-     - model up to 18.7 ps optimistic
+     - model up to 30.2 ps optimistic, 584 ports above 10 ps
+     - model up to 18.7 ps optimistic, 6 ports above 10 ps
    * - handshake outputs (``req_ready``, ``ret*_ready``, ``rel_valid``, ``reg_ack``), hold
-     - model 58 to 360 ps optimistic
-     - model 25 to 206 ps optimistic
+     - model 59 to 370 ps optimistic
+     - model 25 to 211 ps optimistic
    * - ``rst_n``, ``cfg_rst_n``, recovery
-     - model 382 and 402 ps optimistic
-     - model 227 and 247 ps optimistic
+     - model 330 and 381 ps optimistic
+     - model 204 and 214 ps optimistic
+   * - ``scan_in[0]``, setup
+     - model 822 ps pessimistic
+     - model 989 ps pessimistic
    * - ``scan_out``, setup and hold
-     - setup 15 to 44 ps optimistic, hold -17 to +10 ps
-     - setup 17 to 45 ps optimistic, hold -31 to -3 ps
-   * - ports above 10 ps
-     - 614 of 2,440 arcs, check fails
-     - 556 of 2,440 arcs, check fails
+     - setup 9 to 29 ps optimistic, hold -5 to +13 ps
+     - setup 10 to 30 ps optimistic, hold -18 to 0 ps
+   * - port arcs above 10 ps
+     - 606 of 2,441, check fails
+     - 33 of 2,441, check fails
    * - with the SDC's derates on both, largest setup difference at a data input
-     - 45.5 ps
-     - 28.2 ps
+     - 42.1 ps
+     - 25.1 ps
 
-The model is written by OpenSTA's ``write_timing_model``, which gives each arc one delay table for early and late analysis alike and leaves out the derates. Three faults follow, and the check fails on all three:
+The clock tree database with parasitics estimated from placement gave the same classes of difference, of similar size.
+
+The model is written by OpenSTA's ``write_timing_model``, which gives each arc one delay table for early and late analysis alike and leaves out the derates. Four faults follow, and the check fails on all of them:
 
 - Hold at an output is timed with the one clock-to-output table, so it is optimistic by the difference between the late and early delays.
 - The handshake outputs fall at once when their reset is asserted, through the reset synchronizers' asynchronous reset. The model has no arc from ``rst_n`` or ``cfg_rst_n`` to these outputs, and in the database that path gives their earliest change.
 - At ``rst_n`` and ``cfg_rst_n`` the model's recovery margin exceeds the database's by about the clock insertion. The cause has not been found.
+- In func, ``scan_in[0]`` reaches the scan input of a ``cfg_clk`` register under a one-period bound on that pin, which the model cannot hold, so it times the port as an ordinary setup arc.
 
-Until these are mended, the chip level must time hold at the block's outputs and everything from ``rst_n``, ``cfg_rst_n`` and to ``scan_out`` flat, with ``kiviuq_rob.v`` and the SPEF, and may use the models for setup at the data ports. With its own OCV derate applied to the block's instances, the chip level sees the data inputs up to 45.5 ps optimistic at SS, because the model's capture clock insertion takes no derate.
+Until these are mended, the chip level must time hold at the block's outputs and everything from ``rst_n``, ``cfg_rst_n``, ``scan_in`` and to ``scan_out`` flat, with ``kiviuq_rob.v`` and the SPEF, and may use the models for setup at the data ports. With its own OCV derate applied to the block's instances, the chip level sees the data inputs up to 42.1 ps optimistic at SS, because the model's capture clock insertion takes no derate.
 
-Other results on these databases:
+Other results:
 
-- Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan and clock tree databases.
-- Scan chains (``3_scan.odb``): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
-- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804).
+- Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan, clock tree and routed databases.
+- Parasitics: 86,905 nets extracted. Every loaded driver is annotated at SS and FF. One repair buffer drives a net with no load and has none.
+- Scan chains (routed database): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
+- TT model: written from the routed database with the TT cells (``clk`` insertion from 207.5 ps), not compared.
+- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804). It was not run on a routed netlist here.
 
 Not checked
 -----------
@@ -131,4 +139,4 @@ Not checked
 - The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
 - The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
 - The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.
-- The timing models were checked on the clock tree database with estimated parasitics only. No view was built or checked from a routed database.
+- ``make handoff`` was not run to its end, because the final database did not exist yet. The GDS copy, the SDC files of shift, capture, mbist and tap, and the manifest were therefore not made. The other views were built target by target on the routed database before its ECO, and the ICL and PDL by ``make tap-check``.

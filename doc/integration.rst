@@ -32,9 +32,9 @@ Figures that the closing run will settle are given once, here, from the last com
    * - ``cfg_clk`` mean insertion against ``clk``'s, SS
      - within 1.5 ps
      - clean pass, clock tree stage
-   * - ``tck`` insertion
-     - not recorded
-     - closing run, ``make handoff``
+   * - ``tck`` insertion, SS and FF
+     - 68.9 to 103.9 ps, 48.0 to 66.5 ps
+     - closing run's routed database before its ECO, ``make check-model``
    * - worst setup slack, func, SS
      - +5.8 ps
      - clean pass, sign-off
@@ -115,7 +115,7 @@ The delivered timing models carry each clock's insertion delay as ``max_clock_tr
 Timing models
 -------------
 
-The Liberty models at SS, FF and TT hold every port's setup, hold and clock-to-output arcs and each clock's insertion delay, without derates, so the chip level applies its own OCV to the block's instances. On the databases checked so far they are exact for setup at the data ports and for the insertion delays, but optimistic for hold at the outputs, and they lack the arcs from ``rst_n`` and ``cfg_rst_n`` to the handshake outputs (hand-off document, section Results on the clock tree database). Until the models are mended, the chip level must time hold at the block's outputs, both reset inputs and ``scan_out`` flat, with the delivered netlist and SPEF read for each copy, and may use the models for setup at the data ports.
+The Liberty models at SS, FF and TT hold every port's setup, hold and clock-to-output arcs and each clock's insertion delay, without derates, so the chip level applies its own OCV to the block's instances. On the databases checked so far they are exact for setup at the data ports and for the insertion delays, but optimistic for hold at the outputs, and they lack the arcs from ``rst_n`` and ``cfg_rst_n`` to the handshake outputs (hand-off document, section Results on the routed database). Until the models are mended, the chip level must time hold at the block's outputs, both reset inputs, ``scan_in`` and ``scan_out`` flat, with the delivered netlist and SPEF read for each copy, and may use the models for setup at the data ports.
 
 Resets
 ------
@@ -210,4 +210,4 @@ The block is not signed off. Each item below stands in the open list with its fi
    * - test-point cut in mbist
      - not proved: 20 paths from the test-point flops reach the MBIST fail flags through gates that the case analysis does not resolve.
    * - timing model
-     - not from the clean pass, which had no such check, but from the clock tree database of the run in progress with estimated parasitics: port arcs up to 401.5 ps off at SS (``cfg_rst_n`` recovery), 359.8 ps on the handshake outputs' hold and 29.3 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.
+     - not from the clean pass, which had no such check, but from the routed database of the closing run before its ECO: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.
