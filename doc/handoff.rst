@@ -128,7 +128,7 @@ Other results:
 - Parasitics: 86,905 nets extracted. Every loaded driver is annotated at SS and FF. One repair buffer drives a net with no load and has none.
 - Scan chains (routed database): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
 - TT model: written from the routed database with the TT cells (``clk`` insertion from 207.5 ps), not compared.
-- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804). It was not run on a routed netlist here.
+- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804). It passes the same way on the routed database's netlist.
 
 Not checked
 -----------
