@@ -139,4 +139,4 @@ Not checked
 - The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
 - The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
 - The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.
-- ``make handoff`` was not run to its end, because the final database did not exist yet. The GDS copy, the SDC files of shift, capture, mbist and tap, and the manifest were therefore not made. The other views were built target by target on the routed database before its ECO, and the ICL and PDL by ``make tap-check``.
+- ``make handoff`` was not run to its end, because the final database and its GDS did not exist yet, so the GDS copy and the manifest were not made. Every other view, the SDC of all five modes included, was built target by target on the routed database before its ECO, and the ICL and PDL by ``make tap-check``.
