@@ -120,3 +120,13 @@ Second review
      - serious
      - ``trst_n`` resets the TAP flops directly and is released on a falling ``tck`` edge. This reverses the synchronizer of R11. The constraints give ``trst_n`` an input delay against ``tck``, so recovery and removal are timed like any synchronous input and the crossing check no longer treats it as an asynchronous reset.
      - ``test=reset_trst`` (TMS 0, 1, 0, 0 after the release reaches Shift-DR and reads IDCODE) and ``test=tap`` pass. ``signoff crossings`` and recovery and removal in sign-off timing are planned.
+   * - S6
+     - The macros' clock pins hang on the register tree beside the nearest ungated leaf buffer. Their own buffer and wire then clock them after most registers (381 to 416 ps at SS against 330 to 400 ps in the clean pass), which breaks the 80 ps skew limit and leaves the data macros' write data short of hold at FF.
+     - serious
+     - Each macro's clock buffer is fed from the tree level, up to two above the leaf, whose arrival comes nearest the registers' mean.
+     - ``make clock-skew`` in ``make signoff``: macros 345.5 to 387.7 ps, inside the registers' 338.9 to 425.8 ps. Hold passes in every mode (sign-off's slack). The skew limit is still missed by the MBIST controller's registers (87.0 ps).
+   * - S7
+     - In mbist the test-point flops were cut as unobserved, but their outputs reach the MBIST fail flags through gates that the case analysis on ``scan_mode`` does not resolve, so the cut has no proof.
+     - moderate
+     - mbist times the paths into the test-point flops. They run from the MBIST controller through the macro input multiplexers and the parity trees (1.87 ns at SS), so they miss the 1,176 ps period. The cut with a formal proof on the final netlist (``scan_mode`` 0, no ``bist_fail`` next state depends on a test-point flop) is the remaining fix.
+     - sign-off's slack in mbist: fails, -0.393 ns on 8 test-point endpoints. Listed in the open items.

@@ -68,10 +68,10 @@ Checks
      - each mode's file is written by OpenSTA from the committed constraints on the same database; the sign-off times every mode from the committed constraints
      - none of its own
 
-Results on the routed database
-------------------------------
+Results
+-------
 
-The closing run's final database was not ready, so the checks were run on the databases of that run as they appeared: the abstract on the floorplan, clock tree and routed databases, the scan chains on the scan and routed databases, and the views and timing models on the routed database before its ECO (``5_2_route.odb``) with extracted parasitics. These figures show what the checks find, and will be replaced by those of ``make handoff`` on the final database.
+The table gives the checks on the routed database of the closure pass before its ECO (``5_2_route.odb``), where each view was first built target by target. ``make handoff`` was then run on the closure pass's final database (``6_final.odb``, 867 s): the abstract check and the TAP check pass, and the timing model check fails at SS with the same figures as in the table (606 of 2,441 arcs over the 10 ps tolerance, ``scan_in[0]`` setup 822.0 ps pessimistic, ``ret0_ready`` hold 370.2 ps optimistic, clock insertion of ``clk``, ``cfg_clk`` and ``tck`` equal to 0.1 ps). The make target stops at that failure, so the FF comparison did not run on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +139,4 @@ Not checked
 - The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
 - The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
 - The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.
-- ``make handoff`` was not run to its end, because the final database and its GDS did not exist yet, so the GDS copy and the manifest were not made. Every other view, the SDC of all five modes included, was built target by target on the routed database before its ECO, and the ICL and PDL by ``make tap-check``.
+- The FF comparison of the timing model ran only on the routed database before the ECO, since ``make handoff`` stops at the SS failure on the final database.

@@ -5,10 +5,10 @@ Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 ti
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final database, checks them and lists them with their checksums in ``MANIFEST``. The views and their checks are described in the hand-off document.
 
-Figures of the closing run
---------------------------
+Figures of the closure pass
+---------------------------
 
-Figures that the closing run will settle are given once, here, from the last complete run, the clean pass (``runs/clean-pass.rst``, frozen RTL 1ca93a2, flow fa3c4d9). When the closing run is recorded, this table is updated from its record and from the check files of ``make handoff`` (``build/handoff/scratch/model_check_*.txt``), and the rest of these notes need no change.
+Figures that depend on the layout are given once, here, from the closure pass (``runs/closure-pass.rst``, frozen RTL 1ca93a2, flow fdee34d), the run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -19,37 +19,37 @@ Figures that the closing run will settle are given once, here, from the last com
      - from
    * - die
      - 260.01 x 173.34 um
-     - clean pass, final database
+     - final database
    * - ``clk`` insertion at the registers, SS
-     - 330.0 to 400.4 ps
-     - clean pass, ``make clock-skew``
+     - 338.9 to 425.8 ps
+     - ``make clock-skew``
    * - ``clk`` insertion at the macros' clock pins, SS
-     - 381.1 to 416.5 ps
-     - clean pass, ``make clock-skew``
+     - 345.5 to 387.7 ps
+     - ``make clock-skew``
    * - ``clk`` insertion at the registers and macros, FF
-     - 192.7 to 242.9 ps
-     - clean pass, ``make clock-skew``
+     - 193.9 to 251.2 ps
+     - ``make clock-skew``
    * - ``cfg_clk`` mean insertion against ``clk``'s, SS
-     - within 1.5 ps
-     - clean pass, clock tree stage
-   * - ``tck`` insertion, SS and FF
-     - 68.9 to 103.9 ps, 48.0 to 66.5 ps
-     - closing run's routed database before its ECO, ``make check-model``
+     - within 3.4 ps (placement estimates)
+     - clock tree stage
+   * - ``tck`` insertion, SS
+     - 68.9 to 103.9 ps
+     - ``make handoff``, timing model check
    * - worst setup slack, func, SS
-     - +5.8 ps
-     - clean pass, sign-off
+     - SETUP_FUNC_TBD
+     - sign-off
    * - worst hold slack, every mode, FF
-     - -18.2 ps on 10 macro write-data endpoints
-     - clean pass, sign-off
+     - HOLD_TBD
+     - sign-off
    * - scan chains
      - 16 chains, 15 of 562 flops and one of 561
-     - clean pass, ``make scan-chains``
+     - ``make scan-chains``
    * - static IR drop per rail at the workload's power
-     - not measured
-     - closing run, sign-off ``ir``
+     - VDD 2.15%, VSS 2.06% (limit 2.4%)
+     - sign-off ``ir``
    * - standard-cell area, macro area
-     - 11,152.5 um\ :sup:`2`, 12,729.7 um\ :sup:`2`
-     - clean pass, ``make area-report``
+     - 11,149.1 um\ :sup:`2`, 12,729.7 um\ :sup:`2`
+     - ``make area-report``
 
 Outline and pins
 ----------------
@@ -86,7 +86,7 @@ Supply and bumps
 
 The grid was designed for package bumps at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, with a 16 um landing pad. On this outline that is 20 bump sites, 5 columns at x = 30.0 to 230.0 um and 4 rows at y = 11.67 to 161.67 um (block coordinates), 10 of each rail. The sites are delivered as ``kiviuq_rob_bumps.csv`` and ``make handoff`` checks that each one lies over an M9 pin of its own net. This is an assumption that the package plan must confirm: the pitch, the pad size, the checkerboard and the position of the array relative to the block's origin. If the chip's bump array does not line up with the block, or a site of one rail falls where the block has the other, the M8 and M9 straps must be moved before the block is placed.
 
-The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The clean pass could not measure the block's drop, because the limits of the time stopped the sign-off's power and IR checks. The figure will come from the closing run.
+The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The closure pass measured 2.15% on VDD and 2.06% on VSS at the workload's power, from 80 feed points a rail, which is 2.69% and 2.58% at 1.25 times that power, inside the 3%.
 
 Clocks
 ------
@@ -189,7 +189,7 @@ The nine SRAM macros (``fakeram7_64x256`` and ``fakeregfile_128x64``) have an ab
 Open items
 ----------
 
-The block is not signed off. Each item below stands in the open list with its figure, from the clean pass unless it says otherwise.
+The block is not signed off. Each item below stands in the open list with its figure from the closure pass.
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +197,11 @@ The block is not signed off. Each item below stands in the open list with its fi
 
    * - item
      - figure and effect on integration
-   * - hold at FF
-     - -18.2 ps on 10 endpoints in every mode (-0.012 ps at TT on one), the write data of the data macros from the return data stage registers. Inside the block only; a hold buffer ECO is still to be routed.
+   * - setup in mbist
+     - -0.393 ns at SS on 8 endpoints, the test-point flops of the data macros, which mbist now times instead of cutting. The paths end inside the block. Whether a late parity value can reach the MBIST fail flags with ``scan_mode`` low is not proved, and the remaining fix is the cut with a formal proof on the final netlist.
    * - slew
-     - 93 pins over 0.32 ns at SS (worst 0.454 ns), 1 at TT, 27 at FF, left by the hold buffers added on global-route estimates.
-   * - clock slew
-     - 86.0 ps at one lockup latch (``scan_lockup_3_3``) at TT, limit 60 ps.
+     - 7 pins over 0.32 ns at SS in every mode (worst 0.332 ns), inside the block.
    * - clock skew
-     - 86.4 ps within ``clk`` at SS in func and shift, limit 80 ps (70.4 ps among the registers alone).
-   * - unbounded crossings
-     - in func, mbist and tap the crossings into the scan inputs of two register-port holding registers have no bound. The constraints now bound them, which a full sign-off run has still to confirm.
-   * - test-point cut in mbist
-     - not proved: 20 paths from the test-point flops reach the MBIST fail flags through gates that the case analysis does not resolve.
-   * - timing model
-     - not from the clean pass, which had no such check, but from the routed database of the closing run before its ECO: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.
+     - 87.0 ps within ``clk`` at SS in func and shift, limit 80 ps. The latest sinks are the MBIST controller's registers (425.8 ps).
+OPEN_TBD   * - timing model
+     - ``make handoff`` on the final database: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.

@@ -5,43 +5,40 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/clean-pass-final.png)
+![Final database](runs/closure-pass-final.png)
 
-The picture is the final database of the frozen design at 6 streams (`runs/clean-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of release 1.0 (`runs/closure-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
-The RTL is frozen at commit 1ca93a2 (merged as c064f58); later RTL changes need a reason from a report, a review
-or a failing test. The block is not signed off. The flow runs from synthesis through scan stitching, clock
-trees, hold repair, global routing with setup repair, hold repair on global-route estimates, detailed routing,
-an ECO stage on the routed database (threshold swaps only, no new wire), fill and GDS (`make gds`), and
-`make signoff` rebuilds every result and runs the whole sign-off with the project's own checks beside it.
-The clean pass (`runs/clean-pass.rst`) ran `make signoff` end to end from an empty build folder in 4 h 19 min
-(09:23 to 13:42) on a 15-core machine, with the router ending at no violation. Its verdict is SIGNOFF FAIL: it passes
-lock, rebuilt, placement, size, structure, design, bench, coverage, crossings, equiv, grid, rtl, lvs, macros,
-gatesim, parasitics, corners, drc, routing, mutants and goals, and setup in every mode and corner; sdc and
-exceptions passed every item and failed only on their pending rows, since removed. It misses hold at FF
-(-18.2 ps, 10 macro write-data endpoints), slew (93 pins at SS), one lockup latch's clock slew at TT, the bound
-of two clock-domain crossings into scan inputs, and clock skew (86.4 ps). The power and IR checks do not run on
-the locked limits. The own test-point proof fails in mbist.
-Open items are listed in `signoff/pending`.
+Release 1.0 is the commit tagged `v1.0`. The RTL is frozen at commit 1ca93a2 (merged as c064f58). The block is
+**not signed off**. The figures below come from the closure pass (`runs/closure-pass.rst`): the flow of commit
+fdee34d with the bench of f1543ab, run from an empty build folder (`make gds`, then
+`make signoff THREADS=9 SIGNOFF_ARGS=--record`) on 2026-12-22. VERDICT_TBD
+
+The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
+with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
+global-route estimates, design repair, detailed routing, an ECO on the routed database (threshold swaps only,
+no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
+the project's own checks beside it, and `make handoff` builds the views for chip integration and test from the
+final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench, frozen RTL) | `make signoff`, `runs/clean-pass.rst` |
-| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/clean-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | setup met in every mode and corner (func +5.8 ps at SS); missed: hold at FF -18.2 ps in every mode (10 endpoints, data macro write data), -0.012 ps at TT on one | `make signoff`, `runs/clean-pass.rst` |
-| slew at every pin | at most 0.32 ns | missed: 93 pins over at SS (worst 0.454 ns), 1 at TT, 27 at FF; clock slew 86.0 ps at one lockup latch at TT (limit 60 ps) | `make signoff`, `runs/clean-pass.rst` |
-| SLVT share of cells | at most 32% | 15.44% of 84,295 standard cells (`make slvt-share`) | `make signoff`, `runs/clean-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | missed: 86.4 ps at SS in func and shift (registers 330.0 to 400.4 ps, macros 381.1 to 416.5 ps; 70.4 ps among the registers) | `make clock-skew` in `make signoff`, `runs/clean-pass.rst` |
-| idle standard-cell power | at most 15% of full load | 9.28% (TT; 317,176 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/clean-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | not measured: sign-off's power and ir checks stop on the locked header macro power of 0.0 mW | `signoff/pending` |
-| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops); shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/clean-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x100) | `make mbist-sim` in `make signoff`, `runs/clean-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench) | `make signoff`, `runs/closure-pass.rst` |
+| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/closure-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | SETUP_HOLD_TBD | `make signoff`, `runs/closure-pass.rst` |
+| slew at every pin | at most 0.32 ns | SLEW_TBD | `make signoff`, `runs/closure-pass.rst` |
+| SLVT share of cells | at most 32% | 14.87% of 84,159 standard cells (`make slvt-share`) | `make signoff`, `runs/closure-pass.rst` |
+| skew within `clk`, also in shift | at most 80 ps | missed: 87.0 ps at SS in func and shift (registers 338.9 to 425.8 ps, the latest the MBIST controller's; macros 345.5 to 387.7 ps) | `make clock-skew` in `make signoff`, `runs/closure-pass.rst` |
+| idle standard-cell power | at most 15% of full load | 9.33% (TT; 316,904 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/closure-pass.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); POWER_TBD | `make signoff`, `runs/closure-pass.rst` |
+| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/closure-pass.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/closure-pass.rst` |
 | cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/closure-pass.rst` |
-| utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um: 11,152.5 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.22 x 174.15 um | `make area-report` in `make signoff`, `runs/clean-pass.rst` |
+| utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um (45,070 um2, goal at most 45,500): 11,149.1 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.21 x 174.14 um | `make area-report` in `make signoff`, `runs/closure-pass.rst` |
 
 ## Layout of the repository
 
@@ -69,13 +66,13 @@ rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and placement; the floorplan and scan rule check (`flow/check_floorplan.tcl`) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the placed database |
+| `make ci` | lock, design, bench, mutants and coverage; the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and global placement (`make gpl`, no repair or detailed placement); the floorplan and scan rule check (`flow/check_floorplan.tcl`, rows against the keep-outs) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the globally placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan place scan cts hold grt grt-hold route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
+| `make synth floorplan gpl place scan cts hold grt grt-hold grt-repair route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
-| `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func`, `mbist` and `tap`, which their cut rests on; it passes in `func` and `tap` and fails in `mbist` (listed in `signoff/pending`); `make test-point-proof-fails` shows it failing in capture |
+| `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func` and `tap`, which their cut rests on (`mbist` times those paths instead); `make test-point-proof-fails` shows it failing in capture |
 | `make views` | the hand-off views in `build/handoff/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make handoff` | every hand-off view of `ODB` (default the final database) in `build/handoff/`, GDS, scan chains, ICL and PDL included, then their checks and a manifest with the verdicts (`doc/handoff.rst`) |
 | `make check-abstract check-model tap-check` | the hand-off's checks alone: abstract pins and obstructions, timing models against the flat database at SS and FF, the TAP table against the RTL and the testbench |
@@ -86,4 +83,4 @@ rumur (Debian package `rumur`).
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
-`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes but takes longer: one full `.ci/run` with an empty HOME took about 50 minutes, most of it synthesis and placement of the full block on 8 threads.
+`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads.
