@@ -36,10 +36,10 @@ Figures that depend on the layout are given once, here, from the closure pass (`
      - 68.9 to 103.9 ps
      - ``make handoff``, timing model check
    * - worst setup slack, func, SS
-     - SETUP_FUNC_TBD
+     - +5.7 ps
      - sign-off
    * - worst hold slack, every mode, FF
-     - HOLD_TBD
+     - +1.2 ps (shift and capture), +4.4 ps (func)
      - sign-off
    * - scan chains
      - 16 chains, 15 of 562 flops and one of 561
@@ -203,5 +203,7 @@ The block is not signed off. Each item below stands in the open list with its fi
      - 7 pins over 0.32 ns at SS in every mode (worst 0.332 ns), inside the block.
    * - clock skew
      - 87.0 ps within ``clk`` at SS in func and shift, limit 80 ps. The latest sinks are the MBIST controller's registers (425.8 ps).
-OPEN_TBD   * - timing model
+   * - timing audits
+     - sdc, constrained, exceptions and clocks had not finished when these notes were written. The clean pass missed one lockup latch's clock slew (86.0 ps at TT, limit 60), since addressed in placement.
+   * - timing model
      - ``make handoff`` on the final database: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.

@@ -114,3 +114,73 @@ from the setup swaps. The new step moves the cells of each such endpoint's short
 back, to the next slower flavour while the setup slack through the cell stays above 15 ps. Four rounds took
 the func hold at FF from -12.4 to -5.1 ps with pessimism removal off, and to +4.4 ps with it on, without
 new wires.
+
+Sign-off
+--------
+
+``make signoff THREADS=9 SIGNOFF_ARGS=--record`` started at 18:55 on the build folder of ``make gds``, where every
+stage was up to date. Lines from its output:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 605 s
+   OPEN  electrical   26 of 31 items passed, 971 s
+           fail slew/func/SS: 7 pins over; worst _086058_/A2 0.3322 ns (at most 0.32), _088353_/B1 0.3315 ns
+   OPEN  slack        116 of 117 items passed, 974 s
+           fail setup/mbist/SS: -0.39314 ns (at least 0), mbist.element[0]_reg/QN to
+           banks[1].data_bank.g_half[0].test_point_q_reg/D; 8 of 7596 endpoints miss, by 1.227 ns in all
+   PASS  ir           2 of 2 items passed, 1016 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean pass
+     - closure pass
+   * - hold at FF, every mode
+     - -18.2 ps on 10 macro write-data endpoints
+     - met
+   * - setup, every mode and corner
+     - met
+     - met except mbist at SS, -0.393 ns on 8 test-point endpoints
+   * - slew over 0.32 ns at SS
+     - 93 pins, worst 0.454 ns
+     - 7 pins, worst 0.332 ns
+   * - clock skew within ``clk``, SS (``make clock-skew``)
+     - 86.4 ps (registers 70.4 ps)
+     - 87.0 ps (registers 338.9 to 425.8 ps, macros 345.5 to 387.7 ps)
+   * - static IR drop at the workload's power
+     - not run
+     - VDD 2.15%, VSS 2.06% (limit 2.4%)
+   * - SLVT share
+     - 15.44%
+     - 14.87% of 84,159 standard cells
+   * - idle standard-cell power
+     - 9.28%
+     - 9.33%
+
+The power check's instance table sums to 57.4 mW at TT on the sustained workload (internal 41.2, switching 14.8,
+leakage 1.4 mW), of which 24.4 mW is the macros' Liberty power. The drop figures are from the ir check's own
+logs (``Percentage drop``) with the feed points under the bump pads.
+
+The own checks all pass except ``make clock-skew``: 16 chains shift through, four-state reset leaves no unknown
+(800 cycles), MBIST through the TAP passes on the final netlist (0x005) and fails the header with one stuck bit
+(0x804), release latency 5 cycles, the clock gate watch sees no edge on any root gate in the idle window, the
+scan-enable proof passes, the test-point proof passes in func and tap (164 paths from the 9 test-point flops,
+all stopped at a gate input), area 54.5% with the die at 260.01 x 173.34 um.
+
+Diagnosis of what is left
+-------------------------
+
+- Setup in mbist. Timing the test-point flops in mbist, the first of the three remedies for the unproved cut,
+  exposes paths of 1.87 ns: the MBIST address and data run through the macro input multiplexers (1.19 ns to
+  the macro inputs) and then the parity tree (0.6 ns). Those paths cannot meet 1,176 ps without a pipeline
+  stage. The remaining remedy is the cut kept in mbist with a formal proof on the final netlist that, with
+  ``scan_mode`` low, no ``bist_fail`` flop's next state depends on a test-point flop.
+- Clock skew. The macros now sit inside the registers' spread, and the late end is the MBIST controller
+  (``mbist.address_count[*]_reg`` at 425.5 to 425.8 ps), behind ``mbist.bist_gate`` and its two tree levels.
+  The register spread without that branch is not yet measured. The next step is to balance the MBIST gate's
+  branch in the tree stage (feed it earlier, as the macros are fed) and measure with ``make clock-skew``.
+- Slew. Seven pins remain over the limit by up to 12 ps after detailed routing, where the design repair had left
+  none on global-route estimates with a 20% margin; ``mbist.bist_gate.gate_cell/ENA`` is one of them.
+- The timing audits of sdc, constrained, exceptions and clocks were still running when this record was written.
