@@ -8,7 +8,7 @@ Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 ti
 Figures of the closure pass
 ---------------------------
 
-Figures that depend on the layout are given once, here, from the closure pass (``runs/closure-pass.rst``, frozen RTL 1ca93a2, flow fdee34d), the run of release 1.0.
+Figures that depend on the layout are given once, here, from the closure pass (``runs/closure-pass.rst``, frozen RTL 1ca93a2, flow fdee34d).
 
 .. list-table::
    :header-rows: 1

@@ -7,11 +7,12 @@ lines to the partition crossbar in order within each ordering stream. It is one 
 
 ![Final database](runs/closure-pass-final.png)
 
-The picture is the final database of release 1.0 (`runs/closure-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of the closure pass (`runs/closure-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. The RTL is frozen at commit 1ca93a2 (merged as c064f58). The block is
+Release 1.0 is not cut yet: it waits for a `make signoff` from a fresh checkout of its own commit, after the open
+items below have had their remaining attempts. The RTL is frozen at commit 1ca93a2 (merged as c064f58). The block is
 **not signed off**. The figures below come from the closure pass (`runs/closure-pass.rst`): the flow of commit
 fdee34d with the bench of f1543ab, run from an empty build folder (`make gds`, then
 `make signoff THREADS=9 SIGNOFF_ARGS=--record`) on 2026-12-22. Every check that had finished when this was written passes except slack (setup in mbist) and electrical (slew on 7 pins): lock, rebuilt, placement, size, design, structure, bench, coverage, crossings, equiv, lvs, grid, rtl, power, ir, gatesim, parasitics, corners, macros, drc, routing and mutants. The timing audits (sdc, constrained, exceptions, clocks) were still running, so the run has no verdict yet. Hold at FF, the slew misses of the clean pass, the macros' late clock, the unbounded crossings into scan inputs (passing on the scan database in `signoff --early`) and the power and IR checks are closed at their causes; open are setup in mbist on the test-point flops, 7 slew pins, clock skew (87.0 ps, the MBIST controller's branch) and the timing models of the hand-off.
