@@ -203,7 +203,5 @@ The block is not signed off. Each item below stands in the open list with its fi
      - 7 pins over 0.32 ns at SS in every mode (worst 0.332 ns), inside the block.
    * - clock skew
      - 87.0 ps within ``clk`` at SS in func and shift, limit 80 ps. The latest sinks are the MBIST controller's registers (425.8 ps).
-   * - timing audits
-     - sdc, constrained, exceptions and clocks had not finished when these notes were written. The clean pass missed one lockup latch's clock slew (86.0 ps at TT, limit 60), since addressed in placement.
    * - timing model
      - ``make handoff`` on the final database: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.

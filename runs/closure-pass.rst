@@ -130,6 +130,13 @@ stage was up to date. Lines from its output:
            fail setup/mbist/SS: -0.39314 ns (at least 0), mbist.element[0]_reg/QN to
            banks[1].data_bank.g_half[0].test_point_q_reg/D; 8 of 7596 endpoints miss, by 1.227 ns in all
    PASS  ir           2 of 2 items passed, 1016 s
+   FAIL  constrained  40 of 41 items passed, 9131 s
+           fail pending/*: nothing fails under the pending row kiviuq_rob:constrained: remove the row
+   FAIL  clocks       55 of 56 items passed, 9131 s
+           fail pending/*: nothing fails under the pending row kiviuq_rob:clocks: remove the row
+   PASS  exceptions   3 of 3 items passed, 9131 s
+   PASS  sdc          54 of 54 items passed, 9133 s
+   SIGNOFF FAIL kiviuq_rob (not signed off): 25 passed; failed: clocks, constrained; open: slack, electrical
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +166,11 @@ stage was up to date. Lines from its output:
      - 9.28%
      - 9.33%
 
-The power check's instance table sums to 57.4 mW at TT on the sustained workload (internal 41.2, switching 14.8,
-leakage 1.4 mW), of which 24.4 mW is the macros' Liberty power. The drop figures are from the ir check's own
+The run took 9,914 s. Constrained and clocks passed every item and failed only on their pending rows, which are
+removed: the crossings into scan inputs are bounded, and no clock pin is over the clock slew limit (the lockup
+latch of the clean pass included). Sign-off's power is 59.06 mW at TT on the sustained workload; its instance
+table sums to 57.4 mW (internal 41.2, switching 14.8, leakage 1.4 mW), of which 24.4 mW is the macros' Liberty
+power, and the limits add 0.21 mW to each data macro. ``runs/signoff.csv`` holds the recorded figures. The drop figures are from the ir check's own
 logs (``Percentage drop``) with the feed points under the bump pads.
 
 The own checks all pass except ``make clock-skew``: 16 chains shift through, four-state reset leaves no unknown
@@ -183,4 +193,3 @@ Diagnosis of what is left
   branch in the tree stage (feed it earlier, as the macros are fed) and measure with ``make clock-skew``.
 - Slew. Seven pins remain over the limit by up to 12 ps after detailed routing, where the design repair had left
   none on global-route estimates with a 20% margin; ``mbist.bist_gate.gate_cell/ENA`` is one of them.
-- The timing audits of sdc, constrained, exceptions and clocks were still running when this record was written.

@@ -15,7 +15,14 @@ Release 1.0 is not cut yet: it waits for a `make signoff` from a fresh checkout 
 items below have had their remaining attempts. The RTL is frozen at commit 1ca93a2 (merged as c064f58). The block is
 **not signed off**. The figures below come from the closure pass (`runs/closure-pass.rst`): the flow of commit
 fdee34d with the bench of f1543ab, run from an empty build folder (`make gds`, then
-`make signoff THREADS=9 SIGNOFF_ARGS=--record`) on 2026-12-22. Every check that had finished when this was written passes except slack (setup in mbist) and electrical (slew on 7 pins): lock, rebuilt, placement, size, design, structure, bench, coverage, crossings, equiv, lvs, grid, rtl, power, ir, gatesim, parasitics, corners, macros, drc, routing and mutants. The timing audits (sdc, constrained, exceptions, clocks) were still running, so the run has no verdict yet. Hold at FF, the slew misses of the clean pass, the macros' late clock, the unbounded crossings into scan inputs (passing on the scan database in `signoff --early`) and the power and IR checks are closed at their causes; open are setup in mbist on the test-point flops, 7 slew pins, clock skew (87.0 ps, the MBIST controller's branch) and the timing models of the hand-off.
+`make signoff THREADS=9 SIGNOFF_ARGS=--record`) on 2026-12-22. Its verdict is SIGNOFF FAIL in 9,914 s: 25 checks pass (lock, rebuilt,
+placement, size, design, structure, bench, coverage, crossings, equiv, lvs, grid, rtl, power, ir, gatesim,
+parasitics, corners, macros, drc, routing, mutants, sdc, exceptions, goals); slack and electrical are open; constrained and clocks
+passed every item and failed only on their pending rows, now removed. Hold at FF, the slew misses of the clean
+pass, the lockup latch's clock slew, the macros' late clock, the unbounded crossings into scan inputs and the
+power and IR checks are closed at their causes. Open are setup in mbist on the test-point flops (-0.393 ns),
+7 slew pins (worst 0.332 ns), clock skew (87.0 ps, the MBIST controller's branch) and the hand-off's timing
+models.
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
@@ -31,11 +38,11 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 | release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench) | `make signoff`, `runs/closure-pass.rst` |
 | release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/closure-pass.rst` |
 | setup and hold in every mode, SS and FF, OCV | no negative slack | hold met in every mode and corner (worst +1.2 ps at FF in shift and capture, +4.4 ps in func); setup met in func (+5.7 ps at SS), shift, capture and tap; missed: mbist at SS, -0.393 ns on 8 test-point endpoints | `make signoff`, `runs/closure-pass.rst` |
-| slew at every pin | at most 0.32 ns | missed: 7 pins over at SS in every mode (worst 0.332 ns); the clock slew audit had not finished when this was written | `make signoff`, `runs/closure-pass.rst` |
+| slew at every pin | at most 0.32 ns | missed: 7 pins over at SS in every mode (worst 0.332 ns); clock slew passes (sign-off's clocks) | `make signoff`, `runs/closure-pass.rst` |
 | SLVT share of cells | at most 32% | 14.87% of 84,159 standard cells (`make slvt-share`) | `make signoff`, `runs/closure-pass.rst` |
 | skew within `clk`, also in shift | at most 80 ps | missed: 87.0 ps at SS in func and shift (registers 338.9 to 425.8 ps, the latest the MBIST controller's; macros 345.5 to 387.7 ps) | `make clock-skew` in `make signoff`, `runs/closure-pass.rst` |
 | idle standard-cell power | at most 15% of full load | 9.33% (TT; 316,904 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/closure-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); 57.4 mW at TT on the sustained workload in the power check's instance table (24.4 mW of it the macros' Liberty power) | `make signoff`, `runs/closure-pass.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); power 59.06 mW at TT on the sustained workload (sign-off's power) | `make signoff`, `runs/closure-pass.rst` |
 | scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/closure-pass.rst` |
 | memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/closure-pass.rst` |
 | cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/closure-pass.rst` |
