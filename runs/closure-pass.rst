@@ -193,3 +193,12 @@ Diagnosis of what is left
   branch in the tree stage (feed it earlier, as the macros are fed) and measure with ``make clock-skew``.
 - Slew. Seven pins remain over the limit by up to 12 ps after detailed routing, where the design repair had left
   none on global-route estimates with a 20% margin; ``mbist.bist_gate.gate_cell/ENA`` is one of them.
+
+A trial after the pass fed the MBIST clock gate one or two tree levels further up in the clock tree stage, in a
+copy of the build folder. Inside that session its registers' mean arrival moved from 406.0 to 359.1 ps at SS
+on placement estimates (registers' mean 382.5 ps). Read back from the written database in a fresh session, both
+the pass's tree database and the trial's gave the same spread, 355.1 to 421.0 ps, with only two MBIST registers
+over 410 ps, so the trial shows no gain at placement estimates and the change was not kept. On the final
+database the MBIST branch is the late end (422.0 to 425.8 ps, with the lockup latch ``scan_lockup_0_2`` it
+clocks at 424.4 ps), and without it the registers span 338.9 to 410.8 ps. The cause of the difference between
+placement estimates and extracted wires on that branch is the next thing to find.
