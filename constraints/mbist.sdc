@@ -16,6 +16,13 @@ set_case_analysis 0 [get_ports scan_en]
 # QN is 0 while the controller runs.
 set_case_analysis 0 [get_pins mbist.running_reg/QN]
 
+# TEST POINTS
+# The parity flops of the macro inputs are read only through the scan-mode read-data multiplexers and the next
+# SI, so no register, macro input or port depends on them while scan_mode and scan_en are 0. make
+# test-point-proof proves that on the final netlist, where synthesis merged those multiplexers into the MBIST
+# comparators and case analysis alone cannot resolve them. Their capture is timed in capture mode.
+set_false_path -to [get_cells {alloc.test_point_reg banks*.data_bank.g_half*.test_point_q_reg}]
+
 source [file join [file dirname [info script]] scan_inputs.sdc]
 
 # PORT BUDGETS

@@ -27,15 +27,107 @@ set ::clock_tree_built 1
 set ::keep_spef $build/5_3_eco_rcx.spef
 source [file join [file dirname [info script]] extraction.tcl]
 
-set masters_before [dict create]
+set masters_read [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [$inst getMaster]
+  dict set masters_read [$inst getName] [$inst getMaster]
 }
 
 # The resizer's cell swaps mark nets for the global router, which must be set up for them even though no net is
 # rerouted here; without it the first swap crashes (grt::GlobalRouter::addDirtyNet).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+
+read_sdc constraints/func.sdc
+
+# FLAVOURS
+proc faster_master {master} {
+  set name [$master getName]
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth]} {
+        return $faster
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# LATE CLOCK BRANCH
+# The tree builder balanced the gated MBIST branch on estimated wires with three delay buffers ahead of its
+# clock gate. On the extracted wires that branch arrives last, 7 ps beyond the skew limit from the earliest
+# register (runs/closure-pass.rst). Every tree cell whose sinks all arrive beyond the window from the earliest
+# sink moves to a faster flavour, which keeps its wires. Arrivals are the late ones at SS, so the window is the
+# skew limit of 80 ps less a 12 ps margin, with the 5% derate on it.
+set clock_window_ps [expr {1.05 * 68.0}]
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    return $driver
+  }
+  return ""
+}
+proc clock_sink_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+set clock_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [clock_sink_arrivals]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set bound [expr {$earliest + $clock_window_ps}]
+  puts [format "clock round %d: %d sinks, late arrival %.1f to %.1f ps, bound %.1f ps" $round [dict size $arrivals] $earliest $latest $bound]
+  set earliest_below [dict create]
+  dict for {name arrival} $arrivals {
+    set pin [get_pins $name]
+    while {[set driver [clock_driver $pin]] ne ""} {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $earliest_below $cell_name]} {
+        dict set earliest_below $cell_name [expr {min($arrival, [dict get $earliest_below $cell_name])}]
+      } else {
+        dict set earliest_below $cell_name $arrival
+      }
+      set pin [get_pins -quiet -of_objects $cell -filter "direction==input && is_clock"]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      }
+      if {[llength $pin] != 1} break
+    }
+  }
+  set round_swaps 0
+  dict for {cell_name arrival} $earliest_below {
+    if {$arrival <= $bound} continue
+    set inst [$block findInst $cell_name]
+    set faster [faster_master [$inst getMaster]]
+    if {$faster eq ""} continue
+    puts "  [$inst getName] [[$inst getMaster] getName] -> [$faster getName], its earliest sink at [format %.1f $arrival] ps"
+    $inst swapMaster $faster
+    incr round_swaps
+  }
+  incr clock_swaps $round_swaps
+  if {!$round_swaps} break
+}
+puts "clock tree cells moved to a faster flavour: $clock_swaps"
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
 
 # FUNC SETUP BY THRESHOLD
 # Pessimism removal is switched off during the repair, which makes each timing update about thirty times
@@ -116,6 +208,54 @@ revert_for_hold mbist
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# SLEW BY THRESHOLD
+# Seven pins on long nets from the macros' read data and into the MBIST clock gate's enable ended 1 to 12 ps
+# over the 320 ps limit at SS on extracted wires, after design repair on global-route estimates had left none
+# (runs/closure-pass.rst). Their drivers, x1 cells in RVT, move one flavour faster each round while a pin on
+# their net is within 20 ps of the limit. The swapped drivers are kept out of the hold step below.
+set slew_limit_ps 300.0
+set_max_transition $slew_limit_ps [current_design]
+set keep_fast [dict create]
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $stream
+  return $pins
+}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [slew_violators $build/5_3_eco_slew.rpt]
+  set round_swaps 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "slew round $round: no single pin $name"
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $pin] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    dict set keep_fast [$inst getName] 1
+    set faster [faster_master [$inst getMaster]]
+    if {$faster eq ""} continue
+    puts "slew round $round: $name, driver [$inst getName] [[$inst getMaster] getName] -> [$faster getName]"
+    $inst swapMaster $faster
+    incr round_swaps
+  }
+  puts "slew round $round: [llength $pins] pins above $slew_limit_ps ps, $round_swaps drivers moved to a faster flavour"
+  if {!$round_swaps} break
+}
+report_check_types -max_slew -violators
+
 # HOLD BY SLOWER FLAVOURS
 # The write data of the data macros missed hold at FF by up to 18.2 ps in the clean pass, from the return
 # data stage registers, after the hold buffers of global routing (runs/clean-pass.rst). Hold buffers would
@@ -149,8 +289,19 @@ proc setup_slack_at {inst} {
   }
   return $worst
 }
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set output [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
 proc slow_for_hold {label} {
-  global hold_margin_ps setup_margin_ps
+  global hold_margin_ps setup_margin_ps slew_limit_ps keep_fast
   set swaps 0
   for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 100000 -endpoint_path_count 1]
@@ -169,12 +320,13 @@ proc slow_for_hold {label} {
     set round_swaps 0
     foreach insts $paths {
       foreach inst $insts {
+        if {[dict exists $keep_fast [$inst getName]]} continue
         set master [$inst getMaster]
         set slower [slower_master $master]
         if {$slower eq ""} continue
         $inst swapMaster $slower
         set slack [setup_slack_at $inst]
-        if {$slack ne "" && $slack < $setup_margin_ps} {
+        if {($slack ne "" && $slack < $setup_margin_ps) || [worst_load_slew $inst] > $slew_limit_ps} {
           $inst swapMaster $master
         } else {
           incr round_swaps
@@ -196,6 +348,7 @@ unset_case_analysis [get_pins mbist.running_reg/QN]
 slow_for_hold mbist
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+report_check_types -max_slew -violators
 file delete $::keep_spef
 set sta_crpr_enabled 1
 
@@ -203,7 +356,7 @@ set sta_crpr_enabled 1
 set file [open $build/5_3_eco_swaps.tsv w]
 set swapped 0
 foreach inst [$block getInsts] {
-  set before [dict get $masters_before [$inst getName]]
+  set before [dict get $masters_read [$inst getName]]
   set after [$inst getMaster]
   if {[$before getName] eq [$after getName]} continue
   puts $file "[$inst getName]\t[$before getName]\t[$after getName]"
