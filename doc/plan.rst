@@ -354,6 +354,8 @@ Timing repair
 
    Setup is repaired twice, never by new buffers: after global routing on its parasitics by sizing, threshold swaps and pin swaps, and in the ECO on the extracted routed wires by threshold swaps alone, which keep every cell's outline and pins and so every routed wire. The ECO repairs mbist as well as func, with the case analysis on the MBIST controller's running flop lifted, since with it the MBIST clock gate's enable is constant and OpenSTA times none of the MBIST registers. Scan flops (``SDFHx1`` to ``SDFHx4``) may be sized. Placement repairs only the worst 5% of the failing endpoints, because a full repair there ran for over half an hour.
 
+   The ECO uses the same swaps for the last clock and slew misses on the extracted wires. A clock tree cell whose sinks all arrive more than 68 ps after the earliest sink of ``clk`` moves to a faster flavour, which on the closure pass's routed database took the MBIST controller's branch (its clock gate, the delay buffer ahead of it and its five buffers) from 425.8 to below 410.8 ps and the skew from 87.0 to 72.0 ps. A driver whose net has a pin within 20 ps of the 320 ps slew limit at SS also moves one flavour faster a round, and the hold swaps leave it alone.
+
 Test
 ----
 
