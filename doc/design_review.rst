@@ -128,5 +128,5 @@ Second review
    * - S7
      - In mbist the test-point flops were cut as unobserved, but their outputs reach the MBIST fail flags through gates that the case analysis on ``scan_mode`` does not resolve, so the cut has no proof.
      - moderate
-     - mbist times the paths into the test-point flops. They run from the MBIST controller through the macro input multiplexers and the parity trees (1.87 ns at SS), so they miss the 1,176 ps period. The cut with a formal proof on the final netlist (``scan_mode`` 0, no ``bist_fail`` next state depends on a test-point flop) is the remaining fix.
-     - sign-off's slack in mbist: fails, -0.393 ns on 8 test-point endpoints. Listed in the open items.
+     - mbist cuts the paths into the test-point flops again, as func and tap do. The cut rests on a formal proof on the final netlist. With ``scan_mode`` and ``scan_en`` at 0, no flop, latch, clock gate, macro input or port depends on the outputs of the 9 test-point flops, for every value of the other inputs and registers.
+     - ``make test-point-proof`` passes on the final netlist of the closure pass (114 s). ``make test-point-proof-fails`` shows it failing on a copy with one XOR from a test point into a ``bist_fail`` flop, naming that flop, and with ``scan_mode`` at 1. Planned: sign-off's mbist slack with the cut, since the closure pass timed these paths and missed by 0.393 ns on 8 test-point endpoints.

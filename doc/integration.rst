@@ -198,7 +198,7 @@ The block is not signed off. Each item below stands in the open list with its fi
    * - item
      - figure and effect on integration
    * - setup in mbist
-     - -0.393 ns at SS on 8 endpoints, the test-point flops of the data macros, which mbist now times instead of cutting. The paths end inside the block. Whether a late parity value can reach the MBIST fail flags with ``scan_mode`` low is not proved, and the remaining fix is the cut with a formal proof on the final netlist.
+     - -0.393 ns at SS on 8 endpoints in the closure pass, the test-point flops of the data macros, which mbist timed there. The paths end inside the block. With ``scan_mode`` low no test-point value reaches a register, a macro or a port, which ``make test-point-proof`` proves on the final netlist. mbist therefore cuts these paths again, and the figure is renewed at the next sign-off.
    * - slew
      - 7 pins over 0.32 ns at SS in every mode (worst 0.332 ns), inside the block.
    * - clock skew

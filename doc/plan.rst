@@ -362,7 +362,9 @@ Scan
 
    The flow swaps each flop for its ``SDFH`` twin before global placement and stitches the chains after placement (``flow/scan.tcl``). The flops are grouped by clock branch (the port and the clock gate nearest it), each group is ordered in a serpentine over 5.4 um rows, and the ``cfg_clk`` group comes first, so that every chain ends on a ``clk`` flop and ``scan_out``, timed against ``clk``, crosses no domain. The sequence is cut into 16 chains whose lengths differ by one flop at most, and a lockup latch clocked by the launching flop's clock goes in wherever the branch changes. A chain that would end on a synchronizer's first stage swaps its last two flops. ``SDFH`` has only ``QN``, so each flop inverts the shifted bit. ``make scan-chains`` traces the chains from the final database into the hand-off's chain file (chain, position, instance, flop or lockup, clock port, clock gate, inversion from ``scan_in``), and fails on a flop on no chain, a branch change without a latch, a chain ending on a synchronizer's first stage or lengths more than 8 flops apart.
 
-   In ``func``, ``mbist`` and ``tap`` the paths into ``SI`` are cut, since ``scan_en`` holds every ``SE`` low there and the scan flop's Liberty puts no condition on its ``SI`` checks. The cut holds only if every ``SE`` follows ``scan_en``, and ``make scan-enable-proof`` traces each scan flop's ``SE`` back through buffers and inverters to the port, failing on any other source or an odd number of inversions. The same modes cut the paths into the test-point flops, whose outputs reach only the scan-mode read-data multiplexers and the next ``SI``, and ``make test-point-proof`` checks that no timing path from them reaches a register, a macro or a port under each mode's case analysis. It passes in ``func`` and ``tap``; in ``mbist`` synthesis merged the multiplexer into the MBIST comparator, and the search finds paths to the fail flags that the case analysis does not resolve, so that cut is not proved yet. The flow puts hold buffers on the short scan paths in ``shift``, with ``scan_en`` left free so that OpenSTA passes the clock through the gates (``flow/hold.tcl``).
+   In ``func``, ``mbist`` and ``tap`` the paths into ``SI`` are cut, since ``scan_en`` holds every ``SE`` low there and the scan flop's Liberty puts no condition on its ``SI`` checks. The cut holds only if every ``SE`` follows ``scan_en``, and ``make scan-enable-proof`` traces each scan flop's ``SE`` back through buffers and inverters to the port, failing on any other source or an odd number of inversions. The flow puts hold buffers on the short scan paths in ``shift``, with ``scan_en`` left free so that OpenSTA passes the clock through the gates (``flow/hold.tcl``).
+
+   The same modes cut the paths into the test-point flops, whose outputs reach only the scan-mode read-data multiplexers and the next ``SI``. Synthesis merged the multiplexer into the MBIST comparator, so in ``mbist`` the case analysis on ``scan_mode`` leaves timing paths from those flops to the fail flags, and no timing search can show them unobserved. ``make test-point-proof`` proves it on the final netlist instead. Every flop, latch, clock gate and macro is cut, with its outputs taken as free inputs and its inputs compared, and the cells take their functions from the slow-corner Liberty. Two copies of the logic in between, with ``scan_mode`` and ``scan_en`` tied to 0, share every input except the outputs of the 9 test-point flops. The proof shows that they agree on the next state and clock of every other flop and latch, on every clock gate and macro input and on every output port, for all values of the ports and of the other registers. The MBIST running flop is left free, so the one proof covers ``func``, ``mbist`` and ``tap``. It also confirms that ``scan_en`` at 0 masks ``SI`` in the ``SDFH`` model, since each test point drives the next flop's ``SI``. On the final netlist of the closure pass it cut 9,058 flops, 6 latches, 5 clock gates and 9 macros and compared 18,240 signals. Merging the identical cells of the two copies left a cone of 54,726 cells that reaches 2,056 of those signals, ABC proved the two copies equal in 0.1 s, and the whole run took 114 s. The ``mbist`` cut of the paths into the test-point flops rests on this proof. ``make test-point-proof-fails`` shows the proof failing on a copy of the netlist in which one added gate feeds a test point into an MBIST fail flag, naming that flag, and on the final netlist with ``scan_mode`` at 1.
 
 Test points
    A parity (XOR) tree over each macro's inputs (chip enable, write enable, address, write data, and the write mask for the header) feeds one scan flop per macro. This makes the write and address logic that only reaches a macro observable. In ``scan_mode`` each macro's read data is replaced, ahead of the bank multiplexer and the header half select, by that macro's parity flop repeated over every bit. No unknown value then reaches a scan flop, and the read path behind the macros is controllable from the chains.

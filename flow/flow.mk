@@ -175,18 +175,27 @@ scan-enable-proof-fails: $(PROOF_ODB)
 	  echo "scan_enable_proof passed a damaged database"; exit 1; fi
 
 # PROOF OF THE TEST-POINT CUT
-# In func and tap no path from a test-point flop may reach a register, a macro or a port. In capture, where
-# scan_mode opens the read-data multiplexers, the same search must find such paths. mbist times the paths into
-# the test-point flops instead, because there they reach the MBIST fail flags through gates that the case
-# analysis on scan_mode leaves open.
-test-point-proof: $(PROOF_ODB)
-	for mode in func tap; do \
-	  ODB=$(PROOF_ODB) MODE=$$mode $(RUN_OPENROAD) flow/test_point_proof.tcl || exit 1; \
-	done
+# With scan_mode and scan_en held at 0, as in func, mbist and tap, no next state of a register, latch or clock
+# gate, no macro input and no port of the final netlist may depend on the 9 test-point flops. The proof cuts
+# every register, latch, clock gate and macro of the netlist and shows with ABC that two copies, which differ
+# only in the test-point values, agree on all of them. It holds for every MBIST and TAP state, so one run covers
+# the three modes, and the mbist cut of the paths into those flops rests on it.
+PROOF_NETLIST ?= $(FLOW_BUILD)/6_final.v
+RUN_TEST_POINT_PROOF = $(FLOW_ENV) YOSYS_MAX_THREADS=4 $(YOSYS) -q
+test-point-proof: $(PROOF_NETLIST)
+	NETLIST=$(PROOF_NETLIST) $(RUN_TEST_POINT_PROOF) -l $(FLOW_BUILD)/test_point_proof.log -c flow/test_point_proof.tcl
 
-test-point-proof-fails: $(PROOF_ODB)
-	if ODB=$(PROOF_ODB) MODE=capture $(RUN_OPENROAD) flow/test_point_proof.tcl; then \
-	  echo "test_point_proof found no observing path in capture"; exit 1; fi
+# The proof must fail on a copy of the netlist in which one MBIST fail flag takes a test-point flop's output,
+# naming that flag, and on the final netlist with scan_mode at 1, where the read-data multiplexers pass the
+# test points on.
+test-point-proof-fails: $(PROOF_ODB) $(PROOF_NETLIST)
+	ODB=$(PROOF_ODB) DAMAGED=$(FLOW_BUILD)/damaged_test_point.v $(RUN_OPENROAD) tests/cases/damage_test_point.tcl
+	if NETLIST=$(FLOW_BUILD)/damaged_test_point.v $(RUN_TEST_POINT_PROOF) -l $(FLOW_BUILD)/test_point_damaged.log \
+	  -c flow/test_point_proof.tcl; then echo "test_point_proof passed a damaged netlist"; exit 1; fi
+	grep -E 'ERROR: banks\[0\]\.data_bank\.bist_fail\[0\]_reg\.D differs .*banks\[0\]\.data_bank\.g_half\[0\]\.test_point_q_reg' \
+	  $(FLOW_BUILD)/test_point_damaged.log
+	if SCAN_MODE=1 NETLIST=$(PROOF_NETLIST) $(RUN_TEST_POINT_PROOF) -l $(FLOW_BUILD)/test_point_capture.log \
+	  -c flow/test_point_proof.tcl; then echo "test_point_proof found no observation with scan_mode at 1"; exit 1; fi
 
 # AREA AND OUTLINE
 # Cell and macro area of the final database, and the outline that would hold them at 54% utilization.

@@ -80,7 +80,7 @@ rumur (Debian package `rumur`).
 | `make synth floorplan gpl place scan cts hold grt grt-hold grt-repair route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
-| `make test-point-proof` | checks that no path from a test-point flop reaches a register, a macro or a port in `func` and `tap`, which their cut rests on (`mbist` times those paths instead); `make test-point-proof-fails` shows it failing in capture |
+| `make test-point-proof` | proves on the final netlist that, with `scan_mode` and `scan_en` at 0, no flop, latch, clock gate, macro input or port depends on the 9 test-point flops, on which their cut in `func`, `mbist` and `tap` rests (Yosys and ABC, 114 s on the closure pass's netlist); `make test-point-proof-fails` shows it failing on a copy with one test point fed into an MBIST fail flag, and with `scan_mode` at 1 |
 | `make views` | the hand-off views in `build/handoff/`: LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make handoff` | every hand-off view of `ODB` (default the final database) in `build/handoff/`, GDS, scan chains, ICL and PDL included, then their checks and a manifest with the verdicts (`doc/handoff.rst`) |
 | `make check-abstract check-model tap-check` | the hand-off's checks alone: abstract pins and obstructions, timing models against the flat database at SS and FF, the TAP table against the RTL and the testbench |
