@@ -129,4 +129,4 @@ Second review
      - In mbist the test-point flops were cut as unobserved, but their outputs reach the MBIST fail flags through gates that the case analysis on ``scan_mode`` does not resolve, so the cut has no proof.
      - moderate
      - mbist cuts the paths into the test-point flops again, as func and tap do. The cut rests on a formal proof on the final netlist. With ``scan_mode`` and ``scan_en`` at 0, no flop, latch, clock gate, macro input or port depends on the outputs of the 9 test-point flops, for every value of the other inputs and registers.
-     - ``make test-point-proof`` passes on the final netlist of the closure pass (114 s). ``make test-point-proof-fails`` shows it failing on a copy with one XOR from a test point into a ``bist_fail`` flop, naming that flop, and with ``scan_mode`` at 1. Planned: sign-off's mbist slack with the cut, since the closure pass timed these paths and missed by 0.393 ns on 8 test-point endpoints.
+     - ``make test-point-proof`` passes on the final netlist of the closure pass (114 s). ``make test-point-proof-fails`` shows it failing on a copy with one XOR from a test point into a ``bist_fail`` flop, naming that flop, and with ``scan_mode`` at 1. With the cut, the release run of 1.0 met mbist setup at SS by +7.2 ps and its own proof passed again on that run's final netlist (``runs/release-1.0.rst``), where the closure pass had timed these paths and missed by 0.393 ns on 8 test-point endpoints.

@@ -71,7 +71,7 @@ Checks
 Results
 -------
 
-The table gives the checks on the routed database of the closure pass before its ECO (``5_2_route.odb``), where each view was first built target by target. ``make handoff`` was then run on the closure pass's final database (``6_final.odb``, 867 s): the abstract check and the TAP check pass, and the timing model check fails at SS with the same figures as in the table (606 of 2,441 arcs over the 10 ps tolerance, ``scan_in[0]`` setup 822.0 ps pessimistic, ``ret0_ready`` hold 370.2 ps optimistic, clock insertion of ``clk``, ``cfg_clk`` and ``tck`` equal to 0.1 ps). The make target stops at that failure, so the FF comparison did not run on the final database.
+The table gives the checks on the routed database of the closure pass before its ECO (``5_2_route.odb``), where each view was first built target by target. ``make handoff`` was then run on the closure pass's final database (``6_final.odb``, 867 s), and again on the final database of the release run of 1.0 (``runs/release-1.0.rst``). Both times the abstract check and the TAP check pass, and the timing model check fails at SS with the same figures as in the table (606 of 2,441 arcs over the 10 ps tolerance, ``scan_in[0]`` setup 822.0 ps pessimistic, ``ret0_ready`` hold 370.2 ps optimistic, clock insertion of ``clk``, ``cfg_clk`` and ``tck`` equal to 0.1 ps). The check stops at that failure, so the FF comparison on the release database ran afterwards with ``make -k check-model``: 33 of 2,441 arcs over the tolerance, ``scan_in[0]`` 988.6 ps and ``ret0_ready`` 210.9 ps, clock insertion equal.
 
 .. list-table::
    :header-rows: 1

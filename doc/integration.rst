@@ -1,14 +1,14 @@
 Kiviuq-ROB integration notes
 ============================
 
-Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 times on the chip, once per HBM3 channel. It takes read requests and out-of-order returns from the HBM controller on its south edge and releases whole lines to the partition crossbar on its north edge. The ports and registers are specified in the interface document, and the block's construction in the specification. The block is not signed off, and its open items are listed at the end with their figures.
+Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 times on the chip, once per HBM3 channel. It takes read requests and out-of-order returns from the HBM controller on its south edge and releases whole lines to the partition crossbar on its north edge. The ports and registers are specified in the interface document, and the block's construction in the specification. The block is signed off (SIGNOFF PASS in the release run of 1.0), and the one open item of its hand-off views is listed at the end with its figures.
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final database, checks them and lists them with their checksums in ``MANIFEST``. The views and their checks are described in the hand-off document.
 
-Figures of the closure pass
----------------------------
+Figures of release 1.0
+----------------------
 
-Figures that depend on the layout are given once, here, from the closure pass (``runs/closure-pass.rst``, frozen RTL 1ca93a2, flow fdee34d).
+Figures that depend on the layout are given once, here, from the release run (``runs/release-1.0.rst``, frozen RTL 1ca93a2, commit cbedea7).
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,13 @@ Figures that depend on the layout are given once, here, from the closure pass (`
      - 260.01 x 173.34 um
      - final database
    * - ``clk`` insertion at the registers, SS
-     - 338.9 to 425.8 ps
+     - 338.9 to 410.8 ps
      - ``make clock-skew``
    * - ``clk`` insertion at the macros' clock pins, SS
      - 345.5 to 387.7 ps
      - ``make clock-skew``
    * - ``clk`` insertion at the registers and macros, FF
-     - 193.9 to 251.2 ps
+     - 193.9 to 242.1 ps
      - ``make clock-skew``
    * - ``cfg_clk`` mean insertion against ``clk``'s, SS
      - within 3.4 ps (placement estimates)
@@ -39,7 +39,7 @@ Figures that depend on the layout are given once, here, from the closure pass (`
      - +5.7 ps
      - sign-off
    * - worst hold slack, every mode, FF
-     - +1.2 ps (shift and capture), +4.4 ps (func)
+     - +1.0 ps (shift and capture), +4.4 ps (func)
      - sign-off
    * - scan chains
      - 16 chains, 15 of 562 flops and one of 561
@@ -86,7 +86,7 @@ Supply and bumps
 
 The grid was designed for package bumps at 50 um pitch over the block, alternating VDD and VSS in a checkerboard, with a 16 um landing pad. On this outline that is 20 bump sites, 5 columns at x = 30.0 to 230.0 um and 4 rows at y = 11.67 to 161.67 um (block coordinates), 10 of each rail. The sites are delivered as ``kiviuq_rob_bumps.csv`` and ``make handoff`` checks that each one lies over an M9 pin of its own net. This is an assumption that the package plan must confirm: the pitch, the pad size, the checkerboard and the position of the array relative to the block's origin. If the chip's bump array does not line up with the block, or a site of one rail falls where the block has the other, the M8 and M9 straps must be moved before the block is placed.
 
-The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The closure pass measured 2.15% on VDD and 2.06% on VSS at the workload's power, from 80 feed points a rail, which is 2.69% and 2.58% at 1.25 times that power, inside the 3%.
+The static drop limit is 3% per rail at 1.25 times the power of the full-bandwidth workload, 2.4% at the workload's power. The block's own grid takes the whole 3%, measured from the feed points under the bump pads down to the cells. The drop in the package, the bumps and any chip-level metal between the bumps and the block's M9 adds to it, so the chip's budget must allow for it outside the block's share. The release run measured 2.15% on VDD and 2.06% on VSS at the workload's power, from 80 feed points a rail, which is 2.69% and 2.58% at 1.25 times that power, inside the 3%.
 
 Clocks
 ------
@@ -110,7 +110,7 @@ Clocks
 
 The chip must deliver ``clk`` and ``cfg_clk`` to the block in phase, within the scan capture margin, whenever ``scan_mode`` is set. The block adds delay buffers at its ``cfg_clk`` port so that its own mean ``cfg_clk`` insertion equals its ``clk`` insertion, and the chip must not add skew between the two ports in scan modes. In function the relation between them is free.
 
-The delivered timing models carry each clock's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path`` of its clock pin, checked against the final database by ``make handoff``. A chip clock tree that balances the block against other sinks must use these values, not an estimate from a clock-tree database. The block's own skew within ``clk`` is above its limit (see open items).
+The delivered timing models carry each clock's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path`` of its clock pin, checked against the final database by ``make handoff``. A chip clock tree that balances the block against other sinks must use these values, not an estimate from a clock-tree database. The block's own skew within ``clk`` is 72.0 ps at SS, inside its limit of 80 ps.
 
 Timing models
 -------------
@@ -189,7 +189,7 @@ The nine SRAM macros (``fakeram7_64x256`` and ``fakeregfile_128x64``) have an ab
 Open items
 ----------
 
-The block is not signed off. Each item below stands in the open list with its figure from the closure pass.
+The block passed sign-off in the release run. The item below stands in the open list with its figure from that run's ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +197,5 @@ The block is not signed off. Each item below stands in the open list with its fi
 
    * - item
      - figure and effect on integration
-   * - setup in mbist
-     - -0.393 ns at SS on 8 endpoints in the closure pass, the test-point flops of the data macros, which mbist timed there. The paths end inside the block. With ``scan_mode`` low no test-point value reaches a register, a macro or a port, which ``make test-point-proof`` proves on the final netlist. mbist therefore cuts these paths again, and the figure is renewed at the next sign-off.
-   * - slew
-     - 7 pins over 0.32 ns at SS in every mode (worst 0.332 ns), inside the block.
-   * - clock skew
-     - 87.0 ps within ``clk`` at SS in func and shift, limit 80 ps. The latest sinks are the MBIST controller's registers (425.8 ps).
    * - timing model
      - ``make handoff`` on the final database: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.

@@ -471,4 +471,4 @@ The RTL is frozen at commit 1ca93a2, merged to the main line as c064f58. Later R
 
 The full pass called for one RTL change, in the ordering unit. After global routing of the RTL of 4f8a68a the func setup slack at SS was -123 ps on the stream-pointer loop (``order.next_oldest``) and -129 ps on the grant's clearing of the sector-in bits (``order.in1``). Since 1ca93a2 the grant's per-stream select is split into 16-slot groups, proved equal to the flat select, which gained about 30 ps at placement. The rest came from the flow. Scan flops had been kept from sizing, and the worst paths after global routing started at ``SDFHx1`` flops driving 16 fF with 200 ps of slew. With the scan flops sizable and a setup repair by sizing after global routing, the frozen RTL reached -34.4 ps with a TNS of -0.06 ns before detailed routing (``runs/freeze-pass.rst``). The full pass called for no change in scan, reset or crossings. The scan chains, lockup latches, clock trees, the ``cfg_clk`` tree latency and the hold repair are settled in the flow, and the crossings are those the RTL already had.
 
-Since the freeze the layout has closed further through the flow alone, with the RTL unchanged. The global-route stage repairs design rules with a 20% slew margin, hold is repaired a second time on global-route estimates, the clock tree moves far branch buffers to their loads, and the ECO stage swaps threshold flavours on the routed database without touching a wire. The clean pass (``runs/clean-pass.rst``) met setup in every mode and corner (func +5.8 ps at SS). It leaves hold at FF (-18.2 ps on 10 macro write-data endpoints), slew, clock skew and two unbounded crossings open, and the integration notes list them with their figures.
+Since the freeze the layout has closed further through the flow alone, with the RTL unchanged. The global-route stage repairs design rules with a 20% slew margin, hold is repaired a second time on global-route estimates, the clock tree moves far branch buffers to their loads, and the ECO stage swaps threshold flavours on the routed database without touching a wire. The clean pass (``runs/clean-pass.rst``) met setup in every mode and corner (func +5.8 ps at SS). It leaves hold at FF (-18.2 ps on 10 macro write-data endpoints), slew, clock skew and two unbounded crossings open, and the integration notes list them with their figures. The closure pass and the release run of 1.0 closed them in the flow, the constraints and the ECO, and release 1.0 passed sign-off (``runs/release-1.0.rst``).

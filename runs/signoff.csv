@@ -9,13 +9,13 @@ kiviuq_rob,bench_steady_start_ns,1659
 kiviuq_rob,cell_area_um2,11149.1
 kiviuq_rob,core_area_um2,44138.8
 kiviuq_rob,die_area_um2,45070.1
-kiviuq_rob,excepted_endpoints,29161
-kiviuq_rob,exceptions,35
-kiviuq_rob,hold_slack_ns,0.001225
+kiviuq_rob,excepted_endpoints,29179
+kiviuq_rob,exceptions,36
+kiviuq_rob,hold_slack_ns,0.00101
 kiviuq_rob,max_delays_ns,1.176
 kiviuq_rob,period_ns,1.176
-kiviuq_rob,power_mw,59.057
-kiviuq_rob,setup_slack_ns,-0.393135
+kiviuq_rob,power_mw,59.0621
+kiviuq_rob,setup_slack_ns,0.005746
 kiviuq_rob,synth_cells,75352
-kiviuq_rob,timed_endpoints,74012
+kiviuq_rob,timed_endpoints,74003
 kiviuq_rob,wire_length_um,936472

@@ -5,29 +5,25 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/closure-pass-final.png)
+![Final database](runs/release-1.0-final.png)
 
-The picture is the final database of the closure pass (`runs/closure-pass.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of release 1.0 (`runs/release-1.0.rst`), die 260.01 x 173.34 um: the west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
-Release 1.0 is not cut yet: it waits for a `make signoff` from a fresh checkout of its own commit, after the open
-items below have had their remaining attempts. The RTL is frozen at commit 1ca93a2 (merged as c064f58). The block is
-**not signed off**. The figures below come from the closure pass (`runs/closure-pass.rst`): the flow of commit
-fdee34d with the bench of f1543ab, run from an empty build folder (`make gds`, then
-`make signoff THREADS=9 SIGNOFF_ARGS=--record`) on 2026-12-22. Its verdict is SIGNOFF FAIL in 9,914 s: 25 checks pass (lock, rebuilt,
-placement, size, design, structure, bench, coverage, crossings, equiv, lvs, grid, rtl, power, ir, gatesim,
-parasitics, corners, macros, drc, routing, mutants, sdc, exceptions, goals); slack and electrical are open; constrained and clocks
-passed every item and failed only on their pending rows, now removed. Hold at FF, the slew misses of the clean
-pass, the lockup latch's clock slew, the macros' late clock, the unbounded crossings into scan inputs and the
-power and IR checks are closed at their causes. Open are setup in mbist on the test-point flops (-0.393 ns),
-7 slew pins (worst 0.332 ns), clock skew (87.0 ps, the MBIST controller's branch) and the hand-off's timing
-models.
+Release 1.0 is commit cbedea7, tagged `v1.0`, on the RTL frozen at 1ca93a2 (merged as c064f58). Its release run,
+`make signoff THREADS=9 SIGNOFF_ARGS=--record` from a fresh clone of that commit with an empty build folder on
+2026-12-22 and 23 (`runs/release-1.0.rst`), gave **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, levels,
+faults and record had nothing to judge. Every own check of `make signoff` passed beside it. The figures below come
+from that run. `make handoff` on its database builds the views for chip integration and test; the abstract and TAP
+checks pass, and the timing model check fails (606 of 2,441 port arcs at SS over its 10 ps tolerance), so the
+chip level must time hold at the block's outputs and every path from the resets and the scan input flat
+(`doc/integration.rst`). That one item stays open in `signoff/pending`.
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
-global-route estimates, design repair, detailed routing, an ECO on the routed database (threshold swaps only,
-no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
+global-route estimates, design repair, detailed routing, an ECO on the routed database (threshold swaps only:
+faster flavours on a late clock branch and on drivers near the slew limit, slower ones on short paths; no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
 the project's own checks beside it, and `make handoff` builds the views for chip integration and test from the
 final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed in `signoff/pending`.
 
@@ -35,18 +31,18 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench) | `make signoff`, `runs/closure-pass.rst` |
-| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/closure-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | hold met in every mode and corner (worst +1.2 ps at FF in shift and capture, +4.4 ps in func); setup met in func (+5.7 ps at SS), shift, capture and tap; missed: mbist at SS, -0.393 ns on 8 test-point endpoints | `make signoff`, `runs/closure-pass.rst` |
-| slew at every pin | at most 0.32 ns | missed: 7 pins over at SS in every mode (worst 0.332 ns); clock slew passes (sign-off's clocks) | `make signoff`, `runs/closure-pass.rst` |
-| SLVT share of cells | at most 32% | 14.87% of 84,159 standard cells (`make slvt-share`) | `make signoff`, `runs/closure-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | missed: 87.0 ps at SS in func and shift (registers 338.9 to 425.8 ps, the latest the MBIST controller's; macros 345.5 to 387.7 ps) | `make clock-skew` in `make signoff`, `runs/closure-pass.rst` |
-| idle standard-cell power | at most 15% of full load | 9.33% (TT; 316,904 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/closure-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); power 59.06 mW at TT on the sustained workload (sign-off's power) | `make signoff`, `runs/closure-pass.rst` |
-| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/closure-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/closure-pass.rst` |
-| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/closure-pass.rst` |
-| utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um (45,070 um2, goal at most 45,500): 11,149.1 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.21 x 174.14 um | `make area-report` in `make signoff`, `runs/closure-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | 52.39 GB/s (sign-off's bench) | `make signoff`, `runs/release-1.0.rst` |
+| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/release-1.0.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | met in every mode and corner: setup +5.7 ps at SS in func and tap, +7.2 ps in mbist; hold +1.0 ps at FF in shift and capture, +4.4 ps in func | `make signoff`, `runs/release-1.0.rst` |
+| slew at every pin | at most 0.32 ns | met: worst 0.315 ns at SS (`place20163/A`), 0.305 ns at FF; clock slew passes (sign-off's clocks) | `make signoff`, `runs/release-1.0.rst` |
+| SLVT share of cells | at most 32% | 14.87% of 84,159 standard cells (`make slvt-share`) | `make signoff`, `runs/release-1.0.rst` |
+| skew within `clk`, also in shift | at most 80 ps | 72.0 ps at SS in func and shift (registers 338.9 to 410.8 ps, macros 345.5 to 387.7 ps), 48.1 ps at FF | `make clock-skew` in `make signoff`, `runs/release-1.0.rst` |
+| idle standard-cell power | at most 15% of full load | 9.34% (TT; 316,904 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/release-1.0.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); power 59.06 mW at TT on the sustained workload (sign-off's power) | `make signoff`, `runs/release-1.0.rst` |
+| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/release-1.0.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/release-1.0.rst` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 75,361 synthesized and 78,744 placed at the frozen RTL (6 streams), taps not counted | `make signoff`, `runs/release-1.0.rst` |
+| utilization at RTL freeze | 54% | 54.5% on the final database, die 260.01 x 173.34 um (45,070 um2, goal at most 45,500): 11,149.1 um2 of standard cells, 178.2 um2 of taps, 12,729.7 um2 of macros; the 54% outline is 261.21 x 174.14 um | `make area-report` in `make signoff`, `runs/release-1.0.rst` |
 
 ## Layout of the repository
 
