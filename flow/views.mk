@@ -29,7 +29,7 @@ handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES))
 	{ echo "database $(ODB)"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')"; \
 	  cat $(VIEWS)/checks.txt; \
-	  cd $(VIEWS) && sha1sum $(HANDOFF_FILES); } > $(VIEWS)/MANIFEST; \
+	  (cd $(VIEWS) && sha1sum $(HANDOFF_FILES)); } > $(VIEWS)/MANIFEST; \
 	cat $(VIEWS)/checks.txt; \
 	exit $$status
 
