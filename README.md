@@ -18,7 +18,8 @@ faults and record had nothing to judge. Every own check of `make signoff` passed
 from that run. `make handoff` on its database builds the views for chip integration and test; the abstract and TAP
 checks pass, and the timing model check fails (606 of 2,441 port arcs at SS over its 10 ps tolerance), so the
 chip level must time hold at the block's outputs and every path from the resets and the scan input flat
-(`doc/integration.rst`). That one item stays open in `signoff/pending`.
+(`doc/integration.rst`). That one item stays open in `signoff/pending`. The release bars
+(`signoff run signoff/kiviuq_rob.toml --release`) were started on the same database and have no verdict yet.
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
