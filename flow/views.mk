@@ -15,7 +15,7 @@ RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) $(OPENROAD) -exit -
 # Every delivered file goes into one folder. Each check of the views runs even when another fails, and the
 # manifest records the checksums with every check's verdict; make handoff fails if any check failed.
 HANDOFF_FILES = kiviuq_rob.gds kiviuq_rob.lef kiviuq_rob.v kiviuq_rob_supply.v \
-  $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).lib kiviuq_rob_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).lib kiviuq_rob_$(corner)_early.lib kiviuq_rob_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),kiviuq_rob_$(mode).sdc) \
   kiviuq_rob_scan_chains.tsv kiviuq_rob_scan_summary.tsv kiviuq_rob.icl kiviuq_rob.pdl kiviuq_rob_bumps.csv
 VIEW_CHECKS = check-abstract check-model tap-check
@@ -37,7 +37,8 @@ view-checks: $(VIEW_CHECKS)
 
 # VIEWS
 views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).lib $(VIEWS)/kiviuq_rob_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).lib $(VIEWS)/kiviuq_rob_$(corner)_early.lib \
+    $(VIEWS)/kiviuq_rob_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/kiviuq_rob_$(mode).sdc)
 
 # The views are rebuilt when the database, the scripts that write them or the constraints change in content.
@@ -68,12 +69,16 @@ $(VIEWS)/kiviuq_rob_%.sdc: $(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fas
 	MODE=$* $(RUN_VIEWS) -log $(VIEWS)/sdc_$*.log flow/views_sdc.tcl || { rm -f $@; exit 1; }
 
 # The timing models are written from the functional SDC without its driving cells, each in a session that
-# loads only its own corner.
+# loads only its own corner. Each corner has a late library for setup and an early one for hold.
 $(VIEWS)/scratch/func_model.sdc: $(VIEWS)/kiviuq_rob_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS)/kiviuq_rob_%.lib: $(VIEWS)/scratch/func_model.sdc $(VIEWS)/kiviuq_rob_%.spef
-	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_$*.log flow/views_model.tcl || { rm -f $@; exit 1; }
+define MODEL_RULE
+$(VIEWS)/kiviuq_rob_$(1).lib $(VIEWS)/kiviuq_rob_$(1)_early.lib &: $(VIEWS)/scratch/func_model.sdc $(VIEWS)/kiviuq_rob_$(1).spef
+	CORNER=$(1) $$(RUN_VIEWS) -log $(VIEWS)/model_$(1).log flow/views_model.tcl \
+	  || { rm -f $(VIEWS)/kiviuq_rob_$(1).lib $(VIEWS)/kiviuq_rob_$(1)_early.lib; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(corner))))
 
 # SCAN CHAINS
 $(VIEWS)/kiviuq_rob_scan_chains.tsv $(VIEWS)/kiviuq_rob_scan_summary.tsv &: $(VIEWS)/views.stamp
@@ -133,7 +138,8 @@ MODEL_CHECK_CORNERS ?= slow fast
 check-model: $(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEWS)/scratch/model_check_$(corner).txt)
 	cat $^
 
-$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%.spef $(VIEWS)/scratch/func_model.sdc \
+$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%_early.lib $(VIEWS)/kiviuq_rob_%.spef \
+  $(VIEWS)/scratch/func_model.sdc \
   flow/views_model_flat.tcl flow/views_model_compare.tcl
 	rm -f $@
 	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_flat_$*.log flow/views_model_flat.tcl
@@ -144,11 +150,12 @@ $(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_ro
 	  grep -q "^CHECK PASS" $(VIEWS)/model_compare_$*.log && [ $$status -eq 0 ] || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The slow model, held against the fast database, must fail.
-check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_check_fast.txt
+# The slow model, held against the fast database, must fail, and so must the late library read for hold.
+check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/kiviuq_rob_slow_early.lib $(VIEWS)/scratch/model_check_fast.txt
 	rm -rf $(VIEWS)/scratch/model_damaged
 	mkdir -p $(VIEWS)/scratch/model_damaged
 	cp $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast.lib
+	cp $(VIEWS)/kiviuq_rob_slow_early.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast_early.lib
 	cp $(VIEWS)/kiviuq_rob.v $(VIEWS)/scratch/model_damaged/
 	mkdir -p $(VIEWS)/scratch/model_damaged/scratch
 	cp $(VIEWS)/scratch/ports_flat_fast_*.tsv $(VIEWS)/scratch/model_flat_fast.sdc $(VIEWS)/scratch/model_damaged/scratch/
@@ -156,6 +163,12 @@ check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_check_fas
 	  flow/views_model_compare.tcl > $(VIEWS)/scratch/model_damaged/compare.log 2>&1
 	grep -E "^(RESULT|ERROR)" $(VIEWS)/scratch/model_damaged/compare.log | head -12
 	grep -q "above $(MODEL_TOLERANCE_PS) ps" $(VIEWS)/scratch/model_damaged/compare.log
+	cp $(VIEWS)/kiviuq_rob_fast.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast.lib
+	cp $(VIEWS)/kiviuq_rob_fast.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast_early.lib
+	! CORNER=fast MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS)/scratch/model_damaged $(STA) -no_init -exit \
+	  flow/views_model_compare.tcl > $(VIEWS)/scratch/model_damaged/compare_late.log 2>&1
+	grep -E "^(RESULT|ERROR)" $(VIEWS)/scratch/model_damaged/compare_late.log | head -6
+	grep -q "fast_hold_largest_difference_ps = [1-9]" $(VIEWS)/scratch/model_damaged/compare_late.log
 
 # CLOCK SKEW
 # The two modes are measured in sessions of their own, side by side, and the figure file is written from both

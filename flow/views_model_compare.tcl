@@ -3,6 +3,7 @@ set corner $::env(CORNER)
 set scratch $views/scratch
 set tolerance $::env(MODEL_TOLERANCE_PS)
 set library $views/kiviuq_rob_$corner.lib
+set early_library $views/kiviuq_rob_${corner}_early.lib
 
 # BLOCK IN CONTEXT
 # A wrapper with the ports of the delivered netlist holds one instance of the timing model.
@@ -35,7 +36,9 @@ puts $file "  kiviuq_rob block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 
-read_liberty $library
+# The late library serves setup and the early library hold, as the integrating level reads them.
+read_liberty -max $library
+read_liberty -min $early_library
 read_verilog $wrapper
 link_design kiviuq_rob_context
 

@@ -40,13 +40,21 @@ if {[llength $missing] || $partial} {
 
 # CONSTRAINTS
 # The model's SDC with every port delay taken against its clock port instead of a register's clock pin, so
-# that the flat design and the model see the same numbers.
+# that the flat design and the model see the same numbers. The bounds that ignore clock latency (the reset
+# inputs, and scan_in[0] into a cfg_clk register) are left out on both sides. A model arc holds the clock
+# insertion of its register, so such a bound cannot be put on it, and the arcs are compared as the plain
+# checks against the clock port that they are.
 proc port_referenced {sdc_file} {
   set file [open $sdc_file]
   set text [string map [list "\\\n" " "] [read $file]]
   close $file
   regsub -all {\s-reference_pin\s+(\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $text {} text
-  return $text
+  set kept {}
+  foreach line [split $text \n] {
+    if {[string match "set_max_delay -ignore_clock_latency*" $line]} continue
+    lappend kept $line
+  }
+  return [join $kept \n]
 }
 set flat_sdc $scratch/model_flat_$corner.sdc
 set file [open $flat_sdc w]
