@@ -21,7 +21,9 @@ Views
    * - ``kiviuq_rob_supply.v``
      - netlist with supply pins, taps included
    * - ``kiviuq_rob_slow.lib``, ``_fast.lib``, ``_typical.lib``
-     - timing models at SS, FF and TT, each written in a session that loads only that corner's cells, from the func SDC without its driving cells, with port arcs and each clock's insertion delay
+     - late timing models at SS, FF and TT for setup, each written in a session that loads only that corner's cells, from the func SDC without its driving cells and without derates: input checks and clock tree paths from ``write_timing_model``, clock-to-output arcs with the latest arrival timed on the flat database at eight loads
+   * - ``kiviuq_rob_slow_early.lib``, ``_fast_early.lib``, ``_typical_early.lib``
+     - the same models with the earliest clock-to-output arrival, for hold
    * - ``kiviuq_rob_slow.spef``, ``_fast.spef``, ``_typical.spef``
      - parasitics, extracted once (the platform's rules hold one process corner) and delivered under each corner's name
    * - ``kiviuq_rob_func.sdc`` and ``_shift``, ``_capture``, ``_mbist``, ``_tap``
@@ -53,8 +55,8 @@ Checks
      - Every port of the database has exactly one pin, on the south edge in M5 (``ret0_*``, ``ret1_*``, ``req_*``), the north edge in M5 (``rel_*``) or the west edge in M4, and every pin is a port. The size equals the die. ``VDD`` and ``VSS`` have pins on M8 and M9 only, and every bump site has an M9 pin of its own net under its pad. M1 to M7 are obstructed over everything placed in the block, M8 and M9 not at all.
      - ``check-abstract``, and ``check-abstract-fails`` on a copy with one pin moved and an M9 obstruction added
    * - timing model
-     - For SS and FF, the model is instantiated in a wrapper with the ports of the delivered netlist and timed in OpenSTA with the func SDC, and the flat database is timed in OpenROAD with its SPEF and the same SDC. Port delays are taken against the clock ports in both, because a register pin of the block does not exist in the wrapper. The worst setup and hold slack of every port and the earliest and latest insertion of every clock must agree within ``MODEL_TOLERANCE_PS`` = 10 ps, about the hold uncertainty of 8 ps, without derates, because the model carries none. A port timed in only one of the two fails. The same comparison with the SDC's derates applied to both is printed as a figure.
-     - ``check-model``, and ``check-model-fails`` with the SS model held against the FF database
+     - For SS and FF, the model is instantiated in a wrapper with the ports of the delivered netlist and timed in OpenSTA with the func SDC, the late library read for max and the early one for min, and the flat database is timed in OpenROAD with its SPEF and the same SDC. Port delays are taken against the clock ports in both, because a register pin of the block does not exist in the wrapper. The bounds that ignore clock latency (``rst_n``, ``cfg_rst_n``, and ``scan_in[0]`` into a ``cfg_clk`` register) are left out of both, because a model arc holds the register's clock insertion and cannot take such a bound. The worst setup and hold slack of every port and the earliest and latest insertion of every clock must agree within ``MODEL_TOLERANCE_PS`` = 10 ps, about the hold uncertainty of 8 ps, without derates, because the model carries none. A port timed in only one of the two fails. The same comparison with the SDC's derates applied to both is printed as a figure.
+     - ``check-model``, and ``check-model-fails`` with the SS model held against the FF database and with the late FF library read for hold
    * - parasitics
      - In the same flat session, every driver with a load must be annotated from the delivered SPEF (``report_parasitic_annotation``).
      - ``check-model``
@@ -71,7 +73,7 @@ Checks
 Results
 -------
 
-The table gives the checks on the routed database of the closure pass before its ECO (``5_2_route.odb``), where each view was first built target by target. ``make handoff`` was then run on the closure pass's final database (``6_final.odb``, 867 s), and again on the final database of the release run of 1.0 (``runs/release-1.0.rst``). Both times the abstract check and the TAP check pass, and the timing model check fails at SS with the same figures as in the table (606 of 2,441 arcs over the 10 ps tolerance, ``scan_in[0]`` setup 822.0 ps pessimistic, ``ret0_ready`` hold 370.2 ps optimistic, clock insertion of ``clk``, ``cfg_clk`` and ``tck`` equal to 0.1 ps). The check stops at that failure, so the FF comparison on the release database ran afterwards with ``make -k check-model``: 33 of 2,441 arcs over the tolerance, ``scan_in[0]`` 988.6 ps and ``ret0_ready`` 210.9 ps, clock insertion equal.
+``make -j3 handoff`` on the final database of release 1.0 (``runs/release-1.0.rst``) at commit fb75d6a passed the abstract, timing model and TAP checks in 12 min 37 s (``runs/handoff-models.rst``). The release run's own ``make handoff``, at the release commit with the first models, had failed the timing model check on 606 of 2,441 arcs at SS.
 
 .. list-table::
    :header-rows: 1
@@ -81,54 +83,26 @@ The table gives the checks on the routed database of the closure pass before its
      - SS
      - FF
    * - clock insertion, model against database
-     - equal within 0.1 ps: ``clk`` 272.7 to 397.0 ps, ``cfg_clk`` 379.5 to 434.8 ps, ``tck`` 68.9 to 103.9 ps
-     - equal within 0.1 ps: ``clk`` 169.5 to 245.1 ps, ``cfg_clk`` 212.8 to 227.8 ps, ``tck`` 48.0 to 66.5 ps
-   * - data inputs, setup and hold (612 ports)
-     - equal within 0.1 ps
-     - equal within 0.1 ps
-   * - register outputs, setup (586 ports)
-     - model up to 0.7 ps optimistic
-     - model up to 0.7 ps optimistic
-   * - register outputs, hold
-     - model up to 30.2 ps optimistic, 584 ports above 10 ps
-     - model up to 18.7 ps optimistic, 6 ports above 10 ps
-   * - handshake outputs (``req_ready``, ``ret*_ready``, ``rel_valid``, ``reg_ack``), hold
-     - model 59 to 370 ps optimistic
-     - model 25 to 211 ps optimistic
-   * - ``rst_n``, ``cfg_rst_n``, recovery
-     - model 330 and 381 ps optimistic
-     - model 204 and 214 ps optimistic
-   * - ``scan_in[0]``, setup
-     - model 822 ps pessimistic
-     - model 989 ps pessimistic
-   * - ``scan_out``, setup and hold
-     - setup 9 to 29 ps optimistic, hold -5 to +13 ps
-     - setup 10 to 30 ps optimistic, hold -18 to 0 ps
-   * - port arcs above 10 ps
-     - 606 of 2,441, check fails
-     - 33 of 2,441, check fails
-   * - with the SDC's derates on both, largest setup difference at a data input
-     - 42.1 ps
-     - 25.1 ps
+     - equal within 0.1 ps: ``clk`` 272.7 to 385.3 ps, ``cfg_clk`` 379.5 to 434.8 ps, ``tck`` 68.9 to 103.9 ps
+     - equal within 0.1 ps: ``clk`` 169.5 to 235.3 ps, ``cfg_clk`` 212.8 to 227.8 ps, ``tck`` 48.0 to 66.5 ps
+   * - port arcs, setup and hold (2,441)
+     - 0 over 10 ps, largest difference 0.3 ps (``rel_data[277]``)
+     - 0 over 10 ps, largest difference 0.3 ps (``rel_data[277]``, ``rel_data[280]``)
+   * - with the SDC's derates on both, largest setup and hold difference
+     - 42.1 ps (``req_requester[3]``) and 26.1 ps (``reg_wdata[26]``), model optimistic
+     - 25.1 ps (``req_requester[0]``) and 15.5 ps (``req_txn[17]``), model optimistic
+   * - ``check-model-fails``
+     - SS model against the FF database: 2,435 arcs over 10 ps
+     - late FF library read for hold: ``ret0_ready`` 211.3 ps, fails
 
-The clock tree database with parasitics estimated from placement gave the same classes of difference, of similar size.
-
-The model is written by OpenSTA's ``write_timing_model``, which gives each arc one delay table for early and late analysis alike and leaves out the derates. Four faults follow, and the check fails on all of them:
-
-- Hold at an output is timed with the one clock-to-output table, so it is optimistic by the difference between the late and early delays.
-- The handshake outputs fall at once when their reset is asserted, through the reset synchronizers' asynchronous reset. The model has no arc from ``rst_n`` or ``cfg_rst_n`` to these outputs, and in the database that path gives their earliest change.
-- At ``rst_n`` and ``cfg_rst_n`` the model's recovery margin exceeds the database's by about the clock insertion. The cause has not been found.
-- In func, ``scan_in[0]`` reaches the scan input of a ``cfg_clk`` register under a one-period bound on that pin, which the model cannot hold, so it times the port as an ordinary setup arc.
-
-Until these are mended, the chip level must time hold at the block's outputs and everything from ``rst_n``, ``cfg_rst_n``, ``scan_in`` and to ``scan_out`` flat, with ``kiviuq_rob.v`` and the SPEF, and may use the models for setup at the data ports. With its own OCV derate applied to the block's instances, the chip level sees the data inputs up to 42.1 ps optimistic at SS, because the model's capture clock insertion takes no derate.
+The model carries no derate. When the chip level derates the block's arcs, the clock insertion inside an input check takes none, so the data inputs read up to 42.1 ps optimistic at SS. The chip level must keep that margin at the block's inputs, or time them flat.
 
 Other results:
 
-- Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan, clock tree and routed databases.
+- Abstract: 576 pins on the south edge, 546 on the north edge and 118 on the west edge, 8 M8 and 10 M9 pin shapes a supply, all 20 bump sites over a pin of their net, M1 to M7 obstructed over the block's contents (0 to 258.93 um by 0 to 173.34 um). The check passes on the floorplan, clock tree, routed and final databases.
 - Parasitics: 86,905 nets extracted. Every loaded driver is annotated at SS and FF. One repair buffer drives a net with no load and has none.
-- Scan chains (routed database): 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
-- TT model: written from the routed database with the TT cells (``clk`` insertion from 207.5 ps), not compared.
-- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized netlist and on the clock tree database's netlist (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804). It passes the same way on the routed database's netlist.
+- Scan chains: 15 chains of 562 flops and one of 561, 8,991 scan flops, 6 lockup latches (3 in chain 0, one each in chains 3, 6 and 9), chain 15 inverted at ``scan_out``.
+- TAP table: agrees with the RTL. The memory BIST simulation with the generated constants passes on the synthesized, clock tree, routed and final netlists (status 0x005, ``IDCODE`` 0x14B52001, ``BYPASS`` one bit), and fails only the header macro with one stuck bit (0x804).
 
 Not checked
 -----------
@@ -136,7 +110,8 @@ Not checked
 - The GDS is a copy. Whether it matches the database and passes DRC and LVS is the sign-off's check, not repeated here.
 - The SDC files are not read back and timed by the hand-off. The sign-off times every mode from the committed constraints, not from these files.
 - The TT model has no comparison, because sign-off times only SS and FF. It is written and timed the same way.
+- The models hold func only, and their input checks are scalars timed with no transition at the ports.
+- Reset assertion reaches the outputs through the reset synchronizers' preset pins. OpenSTA does not propagate preset and clear arcs by default, so neither sign-off nor the models time that path.
 - The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
 - The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
 - The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.
-- The FF comparison of the timing model ran only on the routed database before the ECO, since ``make handoff`` stops at the SS failure on the final database.

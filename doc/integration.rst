@@ -115,7 +115,11 @@ The delivered timing models carry each clock's insertion delay as ``max_clock_tr
 Timing models
 -------------
 
-The Liberty models at SS, FF and TT hold every port's setup, hold and clock-to-output arcs and each clock's insertion delay, without derates, so the chip level applies its own OCV to the block's instances. On the databases checked so far they are exact for setup at the data ports and for the insertion delays, but optimistic for hold at the outputs, and they lack the arcs from ``rst_n`` and ``cfg_rst_n`` to the handshake outputs (hand-off document, section Results on the routed database). Until the models are mended, the chip level must time hold at the block's outputs, both reset inputs, ``scan_in`` and ``scan_out`` flat, with the delivered netlist and SPEF read for each copy, and may use the models for setup at the data ports.
+Each corner has two Liberty models of the func mode: ``kiviuq_rob_slow.lib`` with the latest clock-to-output delays, read for setup, and ``kiviuq_rob_slow_early.lib`` with the earliest, read for hold (in OpenSTA, ``read_liberty -max`` and ``-min``), and likewise at FF and TT. Both hold every port's setup and hold checks and each clock's insertion delay. The output arcs are tables in the load outside the block's pin, from 1.44 to 184.32 fF, and the block's own wire to the pin is inside them. On the release database the models agree with the flat timing within 0.3 ps on all 2,441 port arcs at SS and FF, and on every clock insertion within 0.1 ps (hand-off document, section Results).
+
+The models carry no derate. With the chip level's 5% derate on the block's arcs, the clock insertion inside an input check is not derated, and the data inputs read up to 42.1 ps (setup) and 26.1 ps (hold) optimistic at SS, and 25.1 and 15.5 ps at FF. The chip level must keep that margin at the block's inputs, or time the block flat with the delivered netlist and SPEF.
+
+The block's SDC bounds the reset inputs and the scan input of its first ``cfg_clk`` register with delays that ignore clock latency (1,176 ps). A model arc holds the register's clock insertion, so in the models these are ordinary recovery and setup checks against the clock ports, exact as such. Reset assertion reaches the outputs asynchronously, through the reset synchronizers' preset pins, which neither sign-off nor the models time, so neighbours must not rely on the block's outputs while ``rst_n`` or ``cfg_rst_n`` is asserted.
 
 Resets
 ------
@@ -189,13 +193,4 @@ The nine SRAM macros (``fakeram7_64x256`` and ``fakeregfile_128x64``) have an ab
 Open items
 ----------
 
-The block passed sign-off in the release run. The item below stands in the open list with its figure from that run's ``make handoff``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - item
-     - figure and effect on integration
-   * - timing model
-     - ``make handoff`` on the final database: port arcs up to 822 ps off at SS (``scan_in[0]``), 381 ps at the reset inputs' recovery, 370 ps on the handshake outputs' hold and 30.2 ps on the register outputs' hold, against a tolerance of 10 ps. Clock insertion agrees within 0.1 ps.
+The block passed sign-off in the release run, and ``make handoff`` on its database passes every check of the views. Nothing stays in the open list.

@@ -132,6 +132,10 @@ is mended after the release (the checksums run in a subshell). The FF comparison
 ``make -k check-model`` on the release folder: 33 of 2,441 arcs over the tolerance, ``scan_in[0]`` setup
 988.6 ps and ``ret0_ready`` hold 210.9 ps, clock insertion equal (``clk`` 169.5 to 235.3 ps).
 
+After the release the models were mended, and ``make handoff`` at fb75d6a on this run's database passed all three
+checks, with the models within 0.3 ps of the flat timing on every port arc at SS and FF
+(``runs/handoff-models.rst``).
+
 What was not run
 ----------------
 

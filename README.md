@@ -15,10 +15,11 @@ Release 1.0 is commit cbedea7, tagged `v1.0`, on the RTL frozen at 1ca93a2 (merg
 `make signoff THREADS=9 SIGNOFF_ARGS=--record` from a fresh clone of that commit with an empty build folder on
 2026-12-22 and 23 (`runs/release-1.0.rst`), gave **SIGNOFF PASS**: 29 checks passed, and frozen, antenna, levels,
 faults and record had nothing to judge. Every own check of `make signoff` passed beside it. The figures below come
-from that run. `make handoff` on its database builds the views for chip integration and test; the abstract and TAP
-checks pass, and the timing model check fails (606 of 2,441 port arcs at SS over its 10 ps tolerance), so the
-chip level must time hold at the block's outputs and every path from the resets and the scan input flat
-(`doc/integration.rst`). That one item stays open in `signoff/pending`. The release bars
+from that run. `make handoff` on its database builds the views for chip integration and test. At the release
+commit the timing models failed their check (606 of 2,441 port arcs at SS over the 10 ps tolerance). The models
+were mended after the release, and `make handoff` at fb75d6a on the same database passes every check: the
+abstract, the TAP table, and the timing models within 0.3 ps of the flat timing on every port arc at SS and FF
+(`runs/handoff-models.rst`). Nothing is open in `signoff/pending`. The release bars
 (`signoff run signoff/kiviuq_rob.toml --release`) were started on the same database and have no verdict yet.
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
@@ -88,4 +89,4 @@ rumur (Debian package `rumur`).
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
-`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads.
+`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads, and CI on the landing of 966c6be took 1,045 s.
