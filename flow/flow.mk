@@ -220,3 +220,38 @@ check-floorplan-fails: $(FLOW_BUILD)/3_1_gpl.odb
 	ODB=$< $(RUN_OPENROAD) tests/cases/damage_floorplan.tcl
 	if ODB=$(FLOW_BUILD)/damaged.odb GLOBAL_PLACEMENT=1 $(RUN_OPENROAD) flow/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a damaged database"; exit 1; fi
+
+# HOLD GAP
+# Hold slack of every endpoint by mode and corner, on the design repair database with global-route estimates
+# made as the hold repair after global routing makes them, and on the detailed-route database with extracted
+# wires, then their difference. The databases are read where they lie and are not prerequisites, so the target
+# never rebuilds or stamps a stage of a build folder that another run is reading. A session takes about 5 GB
+# with 4 threads, so the target is run with -j 2 at most.
+HOLD_GAP_DIR ?= $(BUILD)/hold_gap
+HOLD_GAP_ESTIMATED ?= $(FLOW_BUILD)/5_1_repair.odb
+HOLD_GAP_ROUTED ?= $(FLOW_BUILD)/5_2_route.odb
+HOLD_GAP_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,fast slow,estimated_$(mode)_$(corner) routed_$(mode)_$(corner)))
+RUN_HOLD_GAP = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 4
+
+# Margins of the hold repair on global-route estimates (flow/grt_hold.tcl)
+HOLD_GAP_MARGINS = func=10 shift=15 capture=10
+
+define hold_gap_session
+	@mkdir -p $(HOLD_GAP_DIR)
+	ODB=$(1) PARASITICS=$(2) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TABLE=$@ \
+	  $(if $(filter func_fast,$*),CELL_FILE=$(HOLD_GAP_DIR)/$(3)_cells.tsv) \
+	  $(RUN_HOLD_GAP) -log $(basename $@).log flow/hold_gap.tcl > /dev/null \
+	  || { rm -f $@; tail -3 $(basename $@).log; exit 1; }
+endef
+
+$(HOLD_GAP_DIR)/estimated_%.tsv: FORCE
+	$(call hold_gap_session,$(HOLD_GAP_ESTIMATED),global_route,estimated)
+
+$(HOLD_GAP_DIR)/routed_%.tsv: FORCE
+	$(call hold_gap_session,$(HOLD_GAP_ROUTED),extracted,routed)
+
+# The gap is extracted slack less estimated slack. gap>margin counts the endpoints that lost more than the
+# repair's margin, missed those that met the margin on estimates and miss hold on the extracted wires.
+.PHONY: hold-gap
+hold-gap: $(addprefix $(HOLD_GAP_DIR)/,$(addsuffix .tsv,$(HOLD_GAP_SESSIONS)))
+	$(PYTHON_EXE) flow/hold_gap_compare.py $(HOLD_GAP_DIR) $(HOLD_GAP_MARGINS)

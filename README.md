@@ -86,6 +86,7 @@ rumur (Debian package `rumur`).
 | `make tap-registers` | the MBIST testbench's TAP constants, generated from `flow/tap_registers.tcl` |
 | `make scan-sim xprop-sim mbist-sim latency-sim` | gate-level simulations of the final netlist: shift through every chain, four-state reset, MBIST through the TAP, release latency |
 | `make clock-gate-sim clock-gate-netsim` | the top-level testbench with a watch on the five root clock gates' outputs, on the RTL and on the final netlist: no edge in the idle window, edges under traffic and during a memory BIST run |
+| `make hold-gap` | hold slack of every endpoint in func, shift and capture at SS and FF, on the design repair database with global-route estimates and on the detailed-route database with extracted wires, and the gap between them (`runs/hold-gap.rst`; outside `make signoff`, 24 min at `-j2`) |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
