@@ -141,5 +141,5 @@ What was not run
 
 - ``signoff run --release`` was started at 03:15 beside the release run, with an output folder of its own, and
   had passed every check up to the timing audits (26 checks) when this record was written. It has no verdict yet.
-- The estimate-to-extraction gap of hold on the macro write-data pins was not measured: hold closed without
-  routed buffers, and the clean pass's database no longer exists.
+- The estimate-to-extraction gap of hold on the macro write-data pins was not measured in this run. It was
+  measured afterwards on this run's own stage databases with ``make hold-gap`` (``runs/hold-gap.rst``).
