@@ -1,7 +1,7 @@
 Kiviuq-ROB integration notes
 ============================
 
-Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 times on the chip, once per HBM3 channel. It takes read requests and out-of-order returns from the HBM controller on its south edge and releases whole lines to the partition crossbar on its north edge. The ports and registers are specified in the interface document, and the block's construction in the specification. The block is signed off (SIGNOFF PASS in the release run of 1.0), and the one open item of its hand-off views is listed at the end with its figures.
+Kiviuq-ROB is delivered as one flat hardened block, ``kiviuq_rob``, placed 96 times on the chip, once per HBM3 channel. It takes read requests and out-of-order returns from the HBM controller on its south edge and releases whole lines to the partition crossbar on its north edge. The ports and registers are specified in the interface document, and the block's construction in the specification. The block is signed off (SIGNOFF PASS in the release run of 1.0), and every check of its hand-off views passes on that run's database.
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final database, checks them and lists them with their checksums in ``MANIFEST``. The views and their checks are described in the hand-off document.
 
