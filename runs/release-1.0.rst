@@ -140,6 +140,8 @@ What was not run
 ----------------
 
 - ``signoff run --release`` was started at 03:15 beside the release run, with an output folder of its own, and
-  had passed every check up to the timing audits (26 checks) when this record was written. It has no verdict yet.
+  had passed every check up to the timing audits (26 checks) when this record was written; it ended without a
+  verdict when its machine stopped. The release bars were then run in full from a fresh clone of 1385971, whose
+  flow is this commit's, and gave SIGNOFF PASS (``runs/release-bars.rst``).
 - The estimate-to-extraction gap of hold on the macro write-data pins was not measured in this run. It was
   measured afterwards on this run's own stage databases with ``make hold-gap`` (``runs/hold-gap.rst``).

@@ -17,3 +17,4 @@ clean-pass,1ca93a2 (flow fa3c4d9),clean rebuild; make signoff (setup met in ever
 closure-pass,1ca93a2 (flow fdee34d),clean rebuild; make signoff (hold met in every mode; setup worst mode mbist SS on test-point flops; func met),6,75361,24057 (55%),-0.393,-1.227,0.001,0,0 (router); signoff drc and routing pass,closure-pass.rst
 release-1.0,cbedea7 (RTL 1ca93a2),fresh clone; make signoff SIGNOFF PASS (setup and hold met in every mode and corner),6,75361,24057 (55%),0.006,0,0.001,0,0 (router); signoff drc and routing pass,release-1.0.rst
 handoff-models,fb75d6a (database of release-1.0),make handoff on the release database (views only; abstract, timing model and TAP checks pass; model within 0.3 ps on 2,441 port arcs at SS and FF),6,,,,,,,,handoff-models.rst
+release-bars,1385971 (flow as cbedea7; RTL 1ca93a2),fresh clone; make signoff --release SIGNOFF PASS (30 checks; record within 2% of release-1.0); make handoff passes,6,75361,24057 (55%),0.006,0,0.001,0,0 (router); signoff drc and routing pass,release-bars.rst

@@ -19,8 +19,11 @@ from that run. `make handoff` on its database builds the views for chip integrat
 commit the timing models failed their check (606 of 2,441 port arcs at SS over the 10 ps tolerance). The models
 were mended after the release, and `make handoff` at fb75d6a on the same database passes every check: the
 abstract, the TAP table, and the timing models within 0.3 ps of the flat timing on every port arc at SS and FF
-(`runs/handoff-models.rst`). Nothing is open in `signoff/pending`. The release bars
-(`signoff run signoff/kiviuq_rob.toml --release`) were started on the same database and have no verdict yet.
+(`runs/handoff-models.rst`). Nothing is open in `signoff/pending`. The release bars,
+`make signoff THREADS=9 SIGNOFF_ARGS=--release` from a fresh clone of 1385971 (the release commit's flow, with
+the mended models) on 2026-12-23, gave **SIGNOFF PASS** with 30 checks passed and every own check passed; its
+database repeated the release run's (75,361 cells, 2,167 ECO swaps, the same figures within the record's 2%),
+and `make handoff` on it passed all three checks (`runs/release-bars.rst`).
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
