@@ -21,9 +21,13 @@ Views
    * - ``kiviuq_rob_supply.v``
      - netlist with supply pins, taps included
    * - ``kiviuq_rob_slow.lib``, ``_fast.lib``, ``_typical.lib``
-     - late timing models at SS, FF and TT for setup, each written in a session that loads only that corner's cells, from the func SDC without its driving cells and without derates: input checks and clock tree paths from ``write_timing_model``, clock-to-output arcs with the latest arrival timed on the flat database at eight loads
+     - late timing models of func at SS, FF and TT for setup, each written in a session that loads only that corner's cells, from the func SDC without its driving cells and with its derates: input checks from the derated paths to each clock edge's registers, clock tree paths from the derated insertion, clock-to-output arcs with the latest late-derated arrival timed on the flat database at eight loads
    * - ``kiviuq_rob_slow_early.lib``, ``_fast_early.lib``, ``_typical_early.lib``
-     - the same models with the earliest clock-to-output arrival, for hold
+     - the same models with the earliest early-derated clock-to-output arrival, for hold
+   * - ``kiviuq_rob_shift_slow.lib``, ``kiviuq_rob_shift_slow_early.lib``, and likewise ``_fast`` and ``_typical``
+     - late and early models of shift, written the same way from the shift SDC, with combinational arcs from ``rst_n`` and ``cfg_rst_n`` to the handshake outputs
+   * - ``kiviuq_rob_tap_slow.lib``, ``kiviuq_rob_tap_slow_early.lib``, and likewise ``_fast`` and ``_typical``
+     - late and early models of tap, written the same way from the tap SDC
    * - ``kiviuq_rob_slow.spef``, ``_fast.spef``, ``_typical.spef``
      - parasitics, extracted once (the platform's rules hold one process corner) and delivered under each corner's name
    * - ``kiviuq_rob_func.sdc`` and ``_shift``, ``_capture``, ``_mbist``, ``_tap``
@@ -55,8 +59,8 @@ Checks
      - Every port of the database has exactly one pin, on the south edge in M5 (``ret0_*``, ``ret1_*``, ``req_*``), the north edge in M5 (``rel_*``) or the west edge in M4, and every pin is a port. The size equals the die. ``VDD`` and ``VSS`` have pins on M8 and M9 only, and every bump site has an M9 pin of its own net under its pad. M1 to M7 are obstructed over everything placed in the block, M8 and M9 not at all.
      - ``check-abstract``, and ``check-abstract-fails`` on a copy with one pin moved and an M9 obstruction added
    * - timing model
-     - For SS and FF, the model is instantiated in a wrapper with the ports of the delivered netlist and timed in OpenSTA with the func SDC, the late library read for max and the early one for min, and the flat database is timed in OpenROAD with its SPEF and the same SDC. Port delays are taken against the clock ports in both, because a register pin of the block does not exist in the wrapper. The bounds that ignore clock latency (``rst_n``, ``cfg_rst_n``, and ``scan_in[0]`` into a ``cfg_clk`` register) are left out of both, because a model arc holds the register's clock insertion and cannot take such a bound. The worst setup and hold slack of every port and the earliest and latest insertion of every clock must agree within ``MODEL_TOLERANCE_PS`` = 10 ps, about the hold uncertainty of 8 ps, without derates, because the model carries none. A port timed in only one of the two fails. The same comparison with the SDC's derates applied to both is printed as a figure.
-     - ``check-model``, and ``check-model-fails`` with the SS model held against the FF database and with the late FF library read for hold
+     - For func, shift and tap at SS and FF, the model is instantiated in a wrapper with the ports of the delivered netlist and timed in OpenSTA with the mode's SDC and no derate, the late library read for max and the early one for min. The flat database is timed in OpenROAD with its SPEF, the same SDC and its derates. Port delays are taken against the clock ports in both, because a register pin of the block does not exist in the wrapper. The bounds that ignore clock latency (``rst_n``, ``cfg_rst_n``, and ``scan_in[0]`` into a ``cfg_clk`` register) are left out of both, because a model arc holds the register's clock insertion and cannot take such a bound. The worst setup and hold slack of every port and the earliest and latest insertion of every clock must agree within ``MODEL_TOLERANCE_PS`` = 10 ps, about the hold uncertainty of 8 ps. The port slacks must also agree with the wrapper timed as a chip reads it, the SDC's derates on everything and the block's instance set back to 1.0. A port timed in only one of the two fails. The model against the flat timing without derates, and with the derates applied to the instance as well, is printed as a figure.
+     - ``check-model``, and ``check-model-fails`` on the func models: the SS model held against the FF database, the late FF library read for hold, and the FF model with the tool's own input checks and clock tree paths, which carry no derate
    * - parasitics
      - In the same flat session, every driver with a load must be annotated from the delivered SPEF (``report_parasitic_annotation``).
      - ``check-model``
@@ -73,29 +77,22 @@ Checks
 Results
 -------
 
-``make -j3 handoff`` on the final database of release 1.0 (``runs/release-1.0.rst``) at commit fb75d6a passed the abstract, timing model and TAP checks in 12 min 37 s (``runs/handoff-models.rst``). The release run's own ``make handoff``, at the release commit with the first models, had failed the timing model check on 606 of 2,441 arcs at SS.
+``make -j3 handoff`` on the final database of release 1.0 (``runs/release-1.0.rst``) at commit fb75d6a passed the abstract, timing model and TAP checks in 12 min 37 s (``runs/handoff-models.rst``). Those timing models carried no derate.
+
+The derated models of func, shift and tap were checked with ``make -j3 check-model check-model-fails ODB=build/flow/6_final.odb`` on the final database that the release 1.0 flow rebuilt on 2026-12-23. It wrote the SPEF, the netlist, three SDCs and the SS and FF models and passed all six comparisons in 35 min 38 s, while another 8-thread OpenROAD job ran on the machine. Every model agrees with the flat derated timing within 0.3 ps on every port arc and on every clock insertion at 0.1 ps resolution, and the figures are in the integration notes, section Timing models. ``check-model-fails`` failed each damaged model as it must:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
-   * - check
-     - SS
-     - FF
-   * - clock insertion, model against database
-     - equal within 0.1 ps: ``clk`` 272.7 to 385.3 ps, ``cfg_clk`` 379.5 to 434.8 ps, ``tck`` 68.9 to 103.9 ps
-     - equal within 0.1 ps: ``clk`` 169.5 to 235.3 ps, ``cfg_clk`` 212.8 to 227.8 ps, ``tck`` 48.0 to 66.5 ps
-   * - port arcs, setup and hold (2,441)
-     - 0 over 10 ps, largest difference 0.3 ps (``rel_data[277]``)
-     - 0 over 10 ps, largest difference 0.3 ps (``rel_data[277]``, ``rel_data[280]``)
-   * - with the SDC's derates on both, largest setup and hold difference
-     - 42.1 ps (``req_requester[3]``) and 26.1 ps (``reg_wdata[26]``), model optimistic
-     - 25.1 ps (``req_requester[0]``) and 15.5 ps (``req_txn[17]``), model optimistic
-   * - ``check-model-fails``
-     - SS model against the FF database: 2,435 arcs over 10 ps
-     - late FF library read for hold: ``ret0_ready`` 211.3 ps, fails
-
-The model carries no derate. When the chip level derates the block's arcs, the clock insertion inside an input check takes none, so the data inputs read up to 42.1 ps optimistic at SS. The chip level must keep that margin at the block's inputs, or time them flat.
+   * - damaged func model, against the FF database
+     - result
+   * - SS model
+     - 2,254 of 2,441 arcs over 10 ps, largest 361.9 ps (``ret0_ready`` setup)
+   * - late FF library read for hold
+     - 606 arcs over 10 ps, ``ret0_ready`` hold 250.7 ps
+   * - FF model with the tool's underated input checks and clock tree paths
+     - 1,219 arcs over 10 ps, largest 25.1 ps (``req_requester[0]`` setup), ``clk`` insertion 11.8 ps short
 
 Other results:
 
@@ -110,8 +107,10 @@ Not checked
 - The GDS is a copy. Whether it matches the database and passes DRC and LVS is the sign-off's check, not repeated here.
 - The SDC files are not read back and timed by the hand-off. The sign-off times every mode from the committed constraints, not from these files.
 - The TT model has no comparison, because sign-off times only SS and FF. It is written and timed the same way.
-- The models hold func only, and their input checks are scalars timed with no transition at the ports.
-- Reset assertion reaches the outputs through the reset synchronizers' preset pins. OpenSTA does not propagate preset and clear arcs by default, so neither sign-off nor the models time that path.
+- Scan capture and memory BIST have no model. The input checks are scalars timed with no transition at the ports.
+- With the committed shift SDC the gated registers are untimed in shift, in the flat design and in the model alike (integration notes, section Timing models).
+- A combinational arc of the shift models takes the output pin's slews, which are the worst over the clocked and the combinational paths.
+- In func and tap, reset assertion reaches the outputs through the reset synchronizers' preset pins. OpenSTA does not propagate preset and clear arcs by default, so neither sign-off nor the models time that path.
 - The SPEF is checked only for annotation coverage. Its values are those of the extraction that sign-off also uses, and no second extractor was run.
 - The netlists are written by the same session as the abstract, and their equivalence with the database is sign-off's ``equiv`` and ``lvs``.
 - The ICL and PDL were not read by an IEEE 1687 tool, because none is installed. Their content is checked through the table, not their syntax.

@@ -110,16 +110,83 @@ Clocks
 
 The chip must deliver ``clk`` and ``cfg_clk`` to the block in phase, within the scan capture margin, whenever ``scan_mode`` is set. The block adds delay buffers at its ``cfg_clk`` port so that its own mean ``cfg_clk`` insertion equals its ``clk`` insertion, and the chip must not add skew between the two ports in scan modes. In function the relation between them is free.
 
-The delivered timing models carry each clock's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path`` of its clock pin, checked against the final database by ``make handoff``. A chip clock tree that balances the block against other sinks must use these values, not an estimate from a clock-tree database. The block's own skew within ``clk`` is 72.0 ps at SS, inside its limit of 80 ps.
+The delivered timing models carry each clock's insertion delay as ``max_clock_tree_path`` and ``min_clock_tree_path`` of its clock pin, the latest with the block's late derate and the earliest with its early derate, checked against the final database by ``make handoff``. A chip clock tree that balances the block against other sinks must use these values, not an estimate from a clock-tree database. The block's own skew within ``clk`` is 72.0 ps at SS, inside its limit of 80 ps.
 
 Timing models
 -------------
 
-Each corner has two Liberty models of the func mode: ``kiviuq_rob_slow.lib`` with the latest clock-to-output delays, read for setup, and ``kiviuq_rob_slow_early.lib`` with the earliest, read for hold (in OpenSTA, ``read_liberty -max`` and ``-min``), and likewise at FF and TT. Both hold every port's setup and hold checks and each clock's insertion delay. The output arcs are tables in the load outside the block's pin, from 1.44 to 184.32 fF, and the block's own wire to the pin is inside them. On the release database the models agree with the flat timing within 0.3 ps on all 2,441 port arcs at SS and FF, and on every clock insertion within 0.1 ps (hand-off document, section Results).
+The block has Liberty models of three modes at each corner. Each is a pair, a late library read for setup and an early library read for hold (in OpenSTA, ``read_liberty -max`` and ``-min``), and the cell is ``kiviuq_rob`` in all of them, so a chip run of one mode reads that mode's pair.
 
-The models carry no derate. With the chip level's 5% derate on the block's arcs, the clock insertion inside an input check is not derated, and the data inputs read up to 42.1 ps (setup) and 26.1 ps (hold) optimistic at SS, and 25.1 and 15.5 ps at FF. The chip level must keep that margin at the block's inputs, or time the block flat with the delivered netlist and SPEF.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
 
-The block's SDC bounds the reset inputs and the scan input of its first ``cfg_clk`` register with delays that ignore clock latency (1,176 ps). A model arc holds the register's clock insertion, so in the models these are ordinary recovery and setup checks against the clock ports, exact as such. Reset assertion reaches the outputs asynchronously, through the reset synchronizers' preset pins, which neither sign-off nor the models time, so neighbours must not rely on the block's outputs while ``rst_n`` or ``cfg_rst_n`` is asserted.
+   * - mode
+     - libraries at SS (``_fast`` at FF, ``_typical`` at TT)
+     - timed as
+   * - func
+     - ``kiviuq_rob_slow.lib``, ``kiviuq_rob_slow_early.lib``
+     - ``clk`` 1.176 ns, ``cfg_clk`` 5 ns, ``tck`` 20 ns, port budgets of the specification
+   * - shift
+     - ``kiviuq_rob_shift_slow.lib``, ``kiviuq_rob_shift_slow_early.lib``
+     - ``clk`` and ``cfg_clk`` at the tester's 10 ns in phase, every port at 4.0 ns against the tester
+   * - tap
+     - ``kiviuq_rob_tap_slow.lib``, ``kiviuq_rob_tap_slow_early.lib``
+     - as func, with the TAP out of Test-Logic-Reset and its data registers timed on ``tck``
+
+Scan capture and memory BIST have no model. The chip times them, if it must, with the delivered netlist and SPEF.
+
+The models hold the block's own variation, the SDC's 5% on cells and wires and 10% on the SRAM macros. An input's setup check against one clock edge is the largest, over the registers that the edge captures, of the late-derated data delay less the early-derated clock insertion plus the setup time. The hold check is the late-derated insertion less the early-derated data delay plus the hold time. Both libraries carry the same checks. The late library's output arcs are the latest arrival with the late derate and the early library's the earliest with the early derate, as tables in the load outside the block's pin from 1.44 to 184.32 fF, with the block's own wire to the pin inside them. ``max_clock_tree_path`` is the latest insertion with the late derate and ``min_clock_tree_path`` the earliest with the early derate, so they lie 5% outside the nominal insertion. OpenSTA does not add a clock tree path into a check, so these values serve the chip's clock tree and latency reports only.
+
+The chip must not derate the block's instances. A global ``set_timing_derate`` in OpenSTA also scales the arcs of a model instance, which would count the block's variation twice, so after its own derates the chip sets every block instance back to 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells $rob_instances]
+   set_timing_derate -late 1.0 -cell_delay [get_cells $rob_instances]
+
+The same is needed with ``-cell_check`` if the chip derates checks. The wires between the block's pins and its neighbours belong to the chip and keep its derate. A chip that derates the instances anyway reads the block up to 44.8 ps pessimistic at SS and 26.7 ps at FF (the check's run below).
+
+In shift ``scan_mode`` bypasses the reset synchronizers, so ``rst_n`` reaches ``req_ready``, ``ret0_ready``, ``ret1_ready`` and ``rel_valid``, and ``cfg_rst_n`` reaches ``reg_ack``, without a register between. The shift models carry these as combinational arcs, with the latest and earliest derated delay. In func and tap the reset assertion reaches the outputs through the synchronizers' preset pins, which neither sign-off nor the models time, so neighbours must not rely on the block's outputs while ``rst_n`` or ``cfg_rst_n`` is asserted.
+
+The block's func and tap SDCs bound the reset inputs and the scan input of the first ``cfg_clk`` register with delays that ignore clock latency (1,176 ps). A model arc holds the register's clock insertion, so in the models these are ordinary recovery and setup checks against the clock ports, exact as such.
+
+``make check-model`` times each model of SS and FF in a wrapper with the ports of the delivered netlist, read with no derate, against the flat database timed with the SDC's derates. Every port's setup and hold slack and every clock's earliest and latest insertion must agree within 10 ps. The wrapper is also timed as a chip reads it, with the SDC's derates on everything and the instance set back to 1.0, and must agree in the same way. ``make -j3 check-model check-model-fails ODB=build/flow/6_final.odb`` on 2026-12-24, on the final database that the flow of release 1.0 rebuilt on 2026-12-23, gave these figures. The database's clock insertion without derates at FF equals that of the release database (``clk`` 169.5 to 235.3 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - comparison
+     - func
+     - shift
+     - tap
+   * - port arcs compared, SS and FF
+     - 2,441
+     - 2,424
+     - 2,441
+   * - over 10 ps, SS and FF
+     - 0
+     - 0
+     - 0
+   * - largest difference, SS and FF
+     - 0.3 ps (``rel_data[277]``, ``rel_data[280]``)
+     - 0.3 ps
+     - 0.3 ps
+   * - clock insertion, SS
+     - equal at 0.1 ps: ``clk`` 259.1 to 404.6, ``cfg_clk`` 360.5 to 456.6, ``tck`` 65.5 to 109.1 ps
+     - equal, ``clk`` from 264.4 ps
+     - as func
+   * - clock insertion, FF
+     - equal: ``clk`` 161.0 to 247.1, ``cfg_clk`` 202.2 to 239.2, ``tck`` 45.6 to 69.8 ps
+     - equal, ``clk`` from 163.8 ps
+     - as func
+   * - model against the flat timing without derates
+     - 42.7 ps setup, 34.8 ps hold at SS; 25.5 and 19.8 ps at FF
+     - 42.1 and 34.8 ps at SS; 25.1 and 19.8 ps at FF
+     - as func
+
+The chip's reading (derates on, instance at 1.0) gave the same figures. With the committed shift SDC, ``scan_en`` is held at 1, and OpenSTA then drops the rising ``CLK`` to ``GCLK`` arc of the root clock gates (``ICGx*``, test enable on ``scan_en``). The registers behind the gates launch and capture nothing in shift, so 50 port arcs, ``scan_out[15:3]`` among them, are untimed in the flat design and in the shift models alike. The shift SDC of the coming release leaves ``scan_en`` free and times them. Applied to a copy of the constraints (``make -j2 check-model MODEL_MODES=shift CONSTRAINTS=...`` on the same database), it gave shift models that agree on all 2,474 port arcs within 0.3 ps at SS and FF, none untimed, with every clock insertion equal.
 
 Resets
 ------
@@ -179,6 +246,8 @@ Scan
 ----
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` and ``scan_mode`` common to all. ``kiviuq_rob_scan_chains.tsv`` lists every element of every chain in shift order, lockup latches included, with its clock and whether the bit is inverted from ``scan_in``, and ``kiviuq_rob_scan_summary.tsv`` gives one line a chain. Every scan flop has only an inverted output, so a chain of an odd number of flops inverts its data. At the tester's 100 MHz one load takes 5.6 us. The chip's test plan must decide how the 1,536 chains of the 96 blocks reach the tester.
+
+The chip's test controller drives ``scan_en`` against ``clk`` like the other scan inputs. A change of ``scan_en`` between shift and capture must arrive at the block's pin no later than 4.0 ns after the ``clk`` edge at the pin (40% of the 10 ns shift period) and no earlier than that edge, with ``clk`` and ``cfg_clk`` in phase at the pins. From release 1.1 on, the block's shift constraints time ``scan_en`` as data into every ``SE`` pin and clock gate test enable at SS and FF. The chip must time its own ``scan_en`` tree to the 96 blocks against that window, so that no block sees the change before the edge.
 
 Macro models
 ------------

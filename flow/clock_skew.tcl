@@ -7,7 +7,7 @@ set_thread_count 4
 read_spef -corner slow $views/kiviuq_rob_slow.spef
 read_spef -corner fast $views/kiviuq_rob_fast.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 
 # CLOCK GATES IN SHIFT
 # scan_en holds every clock gate open in shift, and OpenSTA passes no rising edge through an ICG whose SE is held

@@ -5,8 +5,10 @@ VIEWS ?= $(BUILD)/handoff
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift capture mbist tap
 TAP_TABLE ?= flow/tap_registers.tcl
+# The folder of the mode SDCs; an ECO's views read its patched copy.
+CONSTRAINTS ?= constraints
 STA ?= sta
-RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) $(OPENROAD) -exit -no_init -threads 4
+RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) CONSTRAINTS=$(CONSTRAINTS) $(OPENROAD) -exit -no_init -threads 4
 
 .PHONY: handoff views view-checks check-abstract check-abstract-fails check-model check-model-fails \
   tap-registers tap-check tap-check-fails clock-skew slvt-share idle-power views-checks-fail
@@ -14,8 +16,13 @@ RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) ODB=$(ODB) VIEWS=$(VIEWS) $(OPENROAD) -exit -
 # HAND-OFF
 # Every delivered file goes into one folder. Each check of the views runs even when another fails, and the
 # manifest records the checksums with every check's verdict; make handoff fails if any check failed.
+# Timing models by mode and corner; the func models keep the names without a mode.
+MODEL_MODES = func shift tap
+model_name = kiviuq_rob_$(if $(filter func,$(1)),,$(1)_)$(2)
 HANDOFF_FILES = kiviuq_rob.gds kiviuq_rob.lef kiviuq_rob.v kiviuq_rob_supply.v \
-  $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).lib kiviuq_rob_$(corner)_early.lib kiviuq_rob_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),kiviuq_rob_$(corner).spef) \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_name,$(mode),$(corner)).lib \
+    $(call model_name,$(mode),$(corner))_early.lib)) \
   $(foreach mode,$(VIEW_MODES),kiviuq_rob_$(mode).sdc) \
   kiviuq_rob_scan_chains.tsv kiviuq_rob_scan_summary.tsv kiviuq_rob.icl kiviuq_rob.pdl kiviuq_rob_bumps.csv
 VIEW_CHECKS = check-abstract check-model tap-check
@@ -37,8 +44,9 @@ view-checks: $(VIEW_CHECKS)
 
 # VIEWS
 views: $(VIEWS)/kiviuq_rob.lef $(VIEWS)/kiviuq_rob.v $(VIEWS)/kiviuq_rob_supply.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).lib $(VIEWS)/kiviuq_rob_$(corner)_early.lib \
-    $(VIEWS)/kiviuq_rob_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kiviuq_rob_$(corner).spef) \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(call model_name,$(mode),$(corner)).lib \
+    $(VIEWS)/$(call model_name,$(mode),$(corner))_early.lib)) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/kiviuq_rob_$(mode).sdc)
 
 # The views are rebuilt when the database, the scripts that write them or the constraints change in content.
@@ -46,7 +54,7 @@ VIEW_WRITERS = flow/views_abstract.tcl flow/views_corner.tcl flow/views_model.tc
   flow/scan_chains.tcl flow/extraction.tcl flow/corners.tcl
 $(VIEWS)/views.stamp: FORCE
 	@mkdir -p $(VIEWS)/scratch
-	@{ sha1sum $(ODB) $(VIEW_WRITERS) constraints/*.sdc \
+	@{ sha1sum $(ODB) $(VIEW_WRITERS) $(CONSTRAINTS)/*.sdc \
 	  && echo $(ODB) && $(OPENROAD) -version; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -68,17 +76,20 @@ $(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fast.spef $(VIEWS)/kiviuq_rob_
 $(VIEWS)/kiviuq_rob_%.sdc: $(VIEWS)/kiviuq_rob_slow.spef $(VIEWS)/kiviuq_rob_fast.spef
 	MODE=$* $(RUN_VIEWS) -log $(VIEWS)/sdc_$*.log flow/views_sdc.tcl || { rm -f $@; exit 1; }
 
-# The timing models are written from the functional SDC without its driving cells, each in a session that
-# loads only its own corner. Each corner has a late library for setup and an early one for hold.
-$(VIEWS)/scratch/func_model.sdc: $(VIEWS)/kiviuq_rob_func.sdc
+# The timing models of func, shift and tap are written from each mode's SDC without its driving cells, each in
+# a session that loads only its own corner. Each mode and corner has a late library for setup and an early one
+# for hold.
+$(VIEWS)/scratch/%_model.sdc: $(VIEWS)/kiviuq_rob_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
 define MODEL_RULE
-$(VIEWS)/kiviuq_rob_$(1).lib $(VIEWS)/kiviuq_rob_$(1)_early.lib &: $(VIEWS)/scratch/func_model.sdc $(VIEWS)/kiviuq_rob_$(1).spef
-	CORNER=$(1) $$(RUN_VIEWS) -log $(VIEWS)/model_$(1).log flow/views_model.tcl \
-	  || { rm -f $(VIEWS)/kiviuq_rob_$(1).lib $(VIEWS)/kiviuq_rob_$(1)_early.lib; exit 1; }
+$(VIEWS)/$(call model_name,$(1),$(2)).lib $(VIEWS)/$(call model_name,$(1),$(2))_early.lib &: \
+  $(VIEWS)/scratch/$(1)_model.sdc $(VIEWS)/kiviuq_rob_$(2).spef flow/views_model.tcl flow/views_model_common.tcl
+	MODE=$(1) CORNER=$(2) MODEL=$(call model_name,$(1),$(2)) $$(RUN_VIEWS) -log $(VIEWS)/model_$(1)_$(2).log \
+	  flow/views_model.tcl \
+	  || { rm -f $(VIEWS)/$(call model_name,$(1),$(2)).lib $(VIEWS)/$(call model_name,$(1),$(2))_early.lib; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(corner))))
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(mode),$(corner)))))
 
 # SCAN CHAINS
 $(VIEWS)/kiviuq_rob_scan_chains.tsv $(VIEWS)/kiviuq_rob_scan_summary.tsv &: $(VIEWS)/views.stamp
@@ -131,44 +142,58 @@ check-abstract-fails: $(VIEWS)/kiviuq_rob.lef $(BUMPS)
 	grep -q "M9 is obstructed" $(VIEWS)/scratch/abstract_damaged/check.log
 
 # TIMING MODEL
-# Each corner's model is timed in a wrapper against the flat database with the same constraints: port slack in
-# setup and hold, and the clock insertion. The check fails above MODEL_TOLERANCE_PS.
+# Each mode's and corner's model is timed in a wrapper, with no derate of its own, against the flat database
+# timed with the SDC's derates: port slack in setup and hold, and the clock insertion. The check fails above
+# MODEL_TOLERANCE_PS.
 MODEL_TOLERANCE_PS ?= 10
 MODEL_CHECK_CORNERS ?= slow fast
-check-model: $(foreach corner,$(MODEL_CHECK_CORNERS),$(VIEWS)/scratch/model_check_$(corner).txt)
+MODEL_CHECKS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(mode)_$(corner)))
+check-model: $(foreach check,$(MODEL_CHECKS),$(VIEWS)/scratch/model_check_$(check).txt)
 	cat $^
 
-$(VIEWS)/scratch/model_check_%.txt: $(VIEWS)/kiviuq_rob_%.lib $(VIEWS)/kiviuq_rob_%_early.lib $(VIEWS)/kiviuq_rob_%.spef \
-  $(VIEWS)/scratch/func_model.sdc \
-  flow/views_model_flat.tcl flow/views_model_compare.tcl
-	rm -f $@
-	CORNER=$* $(RUN_VIEWS) -log $(VIEWS)/model_flat_$*.log flow/views_model_flat.tcl
-	CORNER=$* MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS) $(STA) -no_init -exit \
-	  flow/views_model_compare.tcl > $(VIEWS)/model_compare_$*.log 2>&1; status=$$?; \
-	  sed -n 's/^RESULT //p' $(VIEWS)/model_compare_$*.log > $@.new; \
-	  grep -E "^ERROR" $(VIEWS)/model_compare_$*.log | head -20; \
-	  grep -q "^CHECK PASS" $(VIEWS)/model_compare_$*.log && [ $$status -eq 0 ] || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
+define MODEL_CHECK_RULE
+$(VIEWS)/scratch/model_check_$(1)_$(2).txt: $(VIEWS)/$(call model_name,$(1),$(2)).lib \
+  $(VIEWS)/$(call model_name,$(1),$(2))_early.lib $(VIEWS)/kiviuq_rob_$(2).spef $(VIEWS)/kiviuq_rob.v \
+  $(VIEWS)/scratch/$(1)_model.sdc flow/views_model_flat.tcl flow/views_model_compare.tcl flow/views_model_common.tcl
+	rm -f $$@
+	MODE=$(1) CORNER=$(2) $$(RUN_VIEWS) -log $(VIEWS)/model_flat_$(1)_$(2).log flow/views_model_flat.tcl
+	MODE=$(1) CORNER=$(2) MODEL=$(call model_name,$(1),$(2)) MODEL_TOLERANCE_PS=$$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS) \
+	  $$(STA) -no_init -exit flow/views_model_compare.tcl > $(VIEWS)/model_compare_$(1)_$(2).log 2>&1; status=$$$$?; \
+	  sed -n 's/^RESULT //p' $(VIEWS)/model_compare_$(1)_$(2).log > $$@.new; \
+	  grep -E "^ERROR" $(VIEWS)/model_compare_$(1)_$(2).log | head -20; \
+	  grep -q "^CHECK PASS" $(VIEWS)/model_compare_$(1)_$(2).log && [ $$$$status -eq 0 ] || { cat $$@.new; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(eval $(call MODEL_CHECK_RULE,$(mode),$(corner)))))
 
-# The slow model, held against the fast database, must fail, and so must the late library read for hold.
-check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/kiviuq_rob_slow_early.lib $(VIEWS)/scratch/model_check_fast.txt
-	rm -rf $(VIEWS)/scratch/model_damaged
-	mkdir -p $(VIEWS)/scratch/model_damaged
-	cp $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast.lib
-	cp $(VIEWS)/kiviuq_rob_slow_early.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast_early.lib
-	cp $(VIEWS)/kiviuq_rob.v $(VIEWS)/scratch/model_damaged/
-	mkdir -p $(VIEWS)/scratch/model_damaged/scratch
-	cp $(VIEWS)/scratch/ports_flat_fast_*.tsv $(VIEWS)/scratch/model_flat_fast.sdc $(VIEWS)/scratch/model_damaged/scratch/
-	! CORNER=fast MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS)/scratch/model_damaged $(STA) -no_init -exit \
-	  flow/views_model_compare.tcl > $(VIEWS)/scratch/model_damaged/compare.log 2>&1
-	grep -E "^(RESULT|ERROR)" $(VIEWS)/scratch/model_damaged/compare.log | head -12
-	grep -q "above $(MODEL_TOLERANCE_PS) ps" $(VIEWS)/scratch/model_damaged/compare.log
-	cp $(VIEWS)/kiviuq_rob_fast.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast.lib
-	cp $(VIEWS)/kiviuq_rob_fast.lib $(VIEWS)/scratch/model_damaged/kiviuq_rob_fast_early.lib
-	! CORNER=fast MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) VIEWS=$(VIEWS)/scratch/model_damaged $(STA) -no_init -exit \
-	  flow/views_model_compare.tcl > $(VIEWS)/scratch/model_damaged/compare_late.log 2>&1
-	grep -E "^(RESULT|ERROR)" $(VIEWS)/scratch/model_damaged/compare_late.log | head -6
-	grep -q "fast_hold_largest_difference_ps = [1-9]" $(VIEWS)/scratch/model_damaged/compare_late.log
+# The func models must fail when the slow model is held against the fast database, when the late library is
+# read for hold, and when the fast model's input checks and clock tree paths are the tool's own, without
+# derates.
+DAMAGED_MODEL = $(VIEWS)/scratch/model_damaged
+COMPARE_DAMAGED = MODE=func CORNER=fast MODEL=kiviuq_rob_fast MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+  VIEWS=$(DAMAGED_MODEL) $(STA) -no_init -exit flow/views_model_compare.tcl
+check-model-fails: $(VIEWS)/kiviuq_rob_slow.lib $(VIEWS)/kiviuq_rob_slow_early.lib $(VIEWS)/scratch/model_check_func_fast.txt
+	rm -rf $(DAMAGED_MODEL)
+	mkdir -p $(DAMAGED_MODEL)/scratch
+	cp $(VIEWS)/kiviuq_rob.v $(DAMAGED_MODEL)/
+	cp $(VIEWS)/scratch/ports_flat_func_fast_*.tsv $(VIEWS)/scratch/model_flat_func_fast.sdc $(DAMAGED_MODEL)/scratch/
+	cp $(VIEWS)/kiviuq_rob_slow.lib $(DAMAGED_MODEL)/kiviuq_rob_fast.lib
+	cp $(VIEWS)/kiviuq_rob_slow_early.lib $(DAMAGED_MODEL)/kiviuq_rob_fast_early.lib
+	! $(COMPARE_DAMAGED) > $(DAMAGED_MODEL)/compare_slow.log 2>&1
+	grep -E "^(RESULT|ERROR)" $(DAMAGED_MODEL)/compare_slow.log | head -12
+	grep -q "above $(MODEL_TOLERANCE_PS) ps" $(DAMAGED_MODEL)/compare_slow.log
+	cp $(VIEWS)/kiviuq_rob_fast.lib $(DAMAGED_MODEL)/kiviuq_rob_fast.lib
+	cp $(VIEWS)/kiviuq_rob_fast.lib $(DAMAGED_MODEL)/kiviuq_rob_fast_early.lib
+	! $(COMPARE_DAMAGED) > $(DAMAGED_MODEL)/compare_late.log 2>&1
+	grep -E "^(RESULT|ERROR)" $(DAMAGED_MODEL)/compare_late.log | head -6
+	grep -q "func_fast_hold_largest_difference_ps = [1-9]" $(DAMAGED_MODEL)/compare_late.log
+	for suffix in "" _early; do \
+	  tclsh tests/cases/damage_model.tcl $(VIEWS)/kiviuq_rob_fast$$suffix.lib $(VIEWS)/scratch/tool_func_fast.lib \
+	    $(DAMAGED_MODEL)/kiviuq_rob_fast$$suffix.lib || exit 1; \
+	done
+	! $(COMPARE_DAMAGED) > $(DAMAGED_MODEL)/compare_underated.log 2>&1
+	grep -E "^(RESULT|ERROR)" $(DAMAGED_MODEL)/compare_underated.log | head -12
+	sed -n 's/^RESULT //p' $(DAMAGED_MODEL)/compare_underated.log | grep -q "^func_fast_port_arcs_above_tolerance = [1-9]"
 
 # CLOCK SKEW
 # The two modes are measured in sessions of their own, side by side, and the figure file is written from both

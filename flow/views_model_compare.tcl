@@ -1,9 +1,12 @@
 set views $::env(VIEWS)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set model $::env(MODEL)
 set scratch $views/scratch
 set tolerance $::env(MODEL_TOLERANCE_PS)
-set library $views/kiviuq_rob_$corner.lib
-set early_library $views/kiviuq_rob_${corner}_early.lib
+set library $views/$model.lib
+set early_library $views/${model}_early.lib
+set label ${mode}_$corner
 
 # BLOCK IN CONTEXT
 # A wrapper with the ports of the delivered netlist holds one instance of the timing model.
@@ -22,7 +25,7 @@ close $file
 if {[llength $names] < 10} {
   error "ports of $views/kiviuq_rob.v not read ([llength $names] found)"
 }
-set wrapper $scratch/model_context_$corner.v
+set wrapper $scratch/model_context_$label.v
 set file [open $wrapper w]
 puts $file "module kiviuq_rob_context ([join $names {, }]);"
 foreach declaration $declarations {
@@ -44,7 +47,7 @@ link_design kiviuq_rob_context
 
 # CONSTRAINTS
 # The flat comparison's SDC without what names the block's insides, which the model has folded into its arcs.
-set file [open $scratch/model_flat_$corner.sdc]
+set file [open $scratch/model_flat_$label.sdc]
 set derates {}
 set kept {}
 foreach line [split [read $file] \n] {
@@ -56,15 +59,19 @@ foreach line [split [read $file] \n] {
   lappend kept $line
 }
 close $file
-set context_sdc $scratch/model_context_$corner.sdc
+set context_sdc $scratch/model_context_$label.sdc
 set file [open $context_sdc w]
 puts $file [join $kept \n]
 close $file
 read_sdc $context_sdc
 
+# MODEL TIMING
+# The model holds the block's derates, so it is timed first with none. A chip level derates its own logic
+# and sets the block's instance back to 1.0, which must give the same. Derating the instance as well counts
+# the block's variation twice, which is recorded as a figure.
 proc record {stage} {
   set slacks [dict create]
-  set table [open $::scratch/ports_model_${::corner}_$stage.tsv w]
+  set table [open $::scratch/ports_model_${::label}_$stage.tsv w]
   foreach port [get_ports *] {
     set slack [list [get_property $port slack_max] [get_property $port slack_min]]
     dict set slacks [get_full_name $port] $slack
@@ -77,7 +84,12 @@ set model_plain [record plain]
 foreach line $derates {
   eval $line
 }
-set model_derated [record derated]
+set model_twice [record twice]
+foreach early_late {early late} {
+  set_timing_derate -$early_late 1.0 -cell_delay [get_cells block]
+  set_timing_derate -$early_late 1.0 -cell_check [get_cells block]
+}
+set model_chip [record chip]
 
 # CLOCK INSERTION OF THE MODEL
 # Each clock pin has a min_clock_tree_path and a max_clock_tree_path for each group of registers that one edge
@@ -86,14 +98,12 @@ set file [open $library]
 set insertion [dict create]
 set pin ""
 set kind ""
-set edge ""
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*pin\("(\w+)"\)} $line -> pin]} {
     set kind ""
   } elseif {[regexp {timing_type : (max|min)_clock_tree_path;} $line -> kind]} {
   } elseif {[regexp {timing_type :} $line]} {
     set kind ""
-  } elseif {[regexp {^\s*(cell_rise|cell_fall)} $line -> edge]} {
   } elseif {$kind ne "" && [regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
     dict lappend insertion $pin,$kind $value
   }
@@ -104,7 +114,9 @@ close $file
 proc unconstrained {slack} {
   return [expr {$slack eq "" || [string is alpha $slack] || abs($slack) > 1e20}]
 }
-proc compare {stage model} {
+
+# Every port of the database against the model; returns the number of errors.
+proc compare {prefix stage model {judged 1}} {
   set worst_setup 0.0
   set worst_hold 0.0
   set where_setup ""
@@ -112,7 +124,9 @@ proc compare {stage model} {
   set compared 0
   set above 0
   set disagree 0
-  set file [open $::scratch/ports_flat_${::corner}_$stage.tsv]
+  set untimed 0
+  set differences {}
+  set file [open $::scratch/ports_flat_${::label}_$stage.tsv]
   while {[gets $file line] >= 0} {
     lassign [split $line \t] name flat_setup flat_hold
     if {[string match clock:* $name]} continue
@@ -123,7 +137,10 @@ proc compare {stage model} {
     }
     lassign [dict get $model $name] model_setup model_hold
     foreach check {setup hold} flat [list $flat_setup $flat_hold] modelled [list $model_setup $model_hold] {
-      if {[unconstrained $flat] && [unconstrained $modelled]} continue
+      if {[unconstrained $flat] && [unconstrained $modelled]} {
+        incr untimed
+        continue
+      }
       if {[unconstrained $flat] != [unconstrained $modelled]} {
         puts "ERROR: $name $check is timed in only one of the two (database $flat, model $modelled)"
         incr disagree
@@ -133,7 +150,7 @@ proc compare {stage model} {
       set difference [expr {$modelled - $flat}]
       if {abs($difference) > $::tolerance} {
         incr above
-        lappend ::differences [list $difference $name $check $flat $modelled]
+        lappend differences [list [expr {abs($difference)}] $name $check $flat $modelled]
       }
       upvar 0 worst_$check worst where_$check where
       if {abs($difference) > abs($worst)} {
@@ -143,29 +160,39 @@ proc compare {stage model} {
     }
   }
   close $file
-  return [list $worst_setup $where_setup $worst_hold $where_hold $compared $disagree $above]
-}
-
-set errors 0
-set differences {}
-lassign [compare plain $model_plain] setup setup_port hold hold_port compared disagree above
-incr errors $disagree
-puts [format "RESULT %s_port_arcs_compared = %d" $corner $compared]
-puts [format "RESULT %s_port_arcs_above_tolerance = %d" $corner $above]
-foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $differences {
-    lreplace $entry 0 0 [expr {abs([lindex $entry 0])}]}]] 0 9] {
-  puts [format "  %s %s: database %.1f ps, model %.1f ps" {*}[lrange $entry 1 end]]
-}
-puts [format "RESULT %s_setup_largest_difference_ps = %.1f (%s)" $corner $setup $setup_port]
-puts [format "RESULT %s_hold_largest_difference_ps = %.1f (%s)" $corner $hold $hold_port]
-foreach figure [list $setup $hold] {
-  if {abs($figure) > $tolerance} {
-    puts [format "ERROR: %s: model differs from the database by %.1f ps, above %s ps" $corner $figure $tolerance]
-    incr errors
+  if {!$compared} {
+    puts "ERROR: $prefix: no port arc compared"
+    incr disagree
   }
+  puts [format "RESULT %s_port_arcs_compared = %d" $prefix $compared]
+  puts [format "RESULT %s_port_arcs_above_tolerance = %d" $prefix $above]
+  puts [format "RESULT %s_port_arcs_untimed = %d" $prefix $untimed]
+  if {$judged} {
+    foreach entry [lrange [lsort -real -decreasing -index 0 $differences] 0 9] {
+      puts [format "  %s %s: database %.1f ps, model %.1f ps" {*}[lrange $entry 1 end]]
+    }
+  }
+  puts [format "RESULT %s_setup_largest_difference_ps = %.1f (%s)" $prefix $worst_setup $where_setup]
+  puts [format "RESULT %s_hold_largest_difference_ps = %.1f (%s)" $prefix $worst_hold $where_hold]
+  if {!$judged} {
+    return 0
+  }
+  set errors $disagree
+  foreach figure [list $worst_setup $worst_hold] {
+    if {abs($figure) > $::tolerance} {
+      puts [format "ERROR: %s: model differs from the database by %.1f ps, above %s ps" $prefix $figure $::tolerance]
+      incr errors
+    }
+  }
+  return $errors
 }
 
-set file [open $scratch/ports_flat_${corner}_plain.tsv]
+# The model read with no derate, and read as a chip level reads it, against the flat derated timing.
+set errors 0
+incr errors [compare $label derated $model_plain]
+incr errors [compare ${label}_chip derated $model_chip]
+
+set file [open $scratch/ports_flat_${label}_derated.tsv]
 set clocks 0
 while {[gets $file line] >= 0} {
   lassign [split $line \t] name latest earliest
@@ -180,25 +207,24 @@ while {[gets $file line] >= 0} {
     set values [dict get $insertion $clock,$kind]
     set modelled [tcl::mathfunc::$kind {*}$values]
     set difference [expr {$modelled - $flat}]
-    puts [format "RESULT %s_%s_insertion_%s_ps = %.1f model, %.1f database" $corner $clock $kind $modelled $flat]
+    puts [format "RESULT %s_%s_insertion_%s_ps = %.1f model, %.1f database" $label $clock $kind $modelled $flat]
     if {abs($difference) > $tolerance} {
-      puts [format "ERROR: %s: %s insertion (%s) differs by %.1f ps, above %s ps" $corner $clock $kind $difference $tolerance]
+      puts [format "ERROR: %s: %s insertion (%s) differs by %.1f ps, above %s ps" $label $clock $kind $difference $tolerance]
       incr errors
     }
   }
 }
 close $file
 if {!$clocks} {
-  error "no clock insertion recorded for the database"
+  puts "ERROR: no clock insertion recorded for the database"
+  incr errors
 }
 
-# The model carries no derate. With the SDC's derates applied to the model instance and to the flat design
-# alike, the difference is what an integrating level that derates the block's arcs will see.
-set differences {}
-lassign [compare derated $model_derated] setup setup_port hold hold_port compared disagree above
-puts [format "RESULT %s_derated_port_arcs_above_tolerance = %d" $corner $above]
-puts [format "RESULT %s_derated_setup_largest_difference_ps = %.1f (%s)" $corner $setup $setup_port]
-puts [format "RESULT %s_derated_hold_largest_difference_ps = %.1f (%s)" $corner $hold $hold_port]
+# FIGURES
+# How far the model is from the flat timing without derates, which is what the derates inside it add, and
+# what a chip level that derates the block's instance again would read.
+compare ${label}_underated plain $model_plain 0
+compare ${label}_derated_twice derated $model_twice 0
 
 if {$errors} {
   puts "CHECK FAIL"

@@ -1,19 +1,21 @@
 set views $::env(VIEWS)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set scratch $views/scratch
 source [file join [file dirname [info script]] views_corner.tcl]
+source [file join [file dirname [info script]] views_model_common.tcl]
 read_db $::env(ODB)
 read_spef $views/kiviuq_rob_$corner.spef
 
 # PARASITICS
 # Every net with a load must carry the extracted wires of the delivered SPEF.
-report_parasitic_annotation -report_unannotated > $scratch/annotation_$corner.txt
-set report [open $scratch/annotation_$corner.txt]
+report_parasitic_annotation -report_unannotated > $scratch/annotation_${mode}_$corner.txt
+set report [open $scratch/annotation_${mode}_$corner.txt]
 set annotation [read $report]
 close $report
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "report_parasitic_annotation: unread report $scratch/annotation_$corner.txt"
+  error "report_parasitic_annotation: unread report $scratch/annotation_${mode}_$corner.txt"
 }
 # A driver whose net has no load needs no parasitics: repair can leave such a buffer behind.
 set block [ord::get_db_block]
@@ -39,31 +41,15 @@ if {[llength $missing] || $partial} {
 }
 
 # CONSTRAINTS
-# The model's SDC with every port delay taken against its clock port instead of a register's clock pin, so
-# that the flat design and the model see the same numbers. The bounds that ignore clock latency (the reset
-# inputs, and scan_in[0] into a cfg_clk register) are left out on both sides. A model arc holds the clock
-# insertion of its register, so such a bound cannot be put on it, and the arcs are compared as the plain
-# checks against the clock port that they are.
-proc port_referenced {sdc_file} {
-  set file [open $sdc_file]
-  set text [string map [list "\\\n" " "] [read $file]]
-  close $file
-  regsub -all {\s-reference_pin\s+(\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $text {} text
-  set kept {}
-  foreach line [split $text \n] {
-    if {[string match "set_max_delay -ignore_clock_latency*" $line]} continue
-    lappend kept $line
-  }
-  return [join $kept \n]
-}
-set flat_sdc $scratch/model_flat_$corner.sdc
+# The mode's SDC as the model was written from, port delays against the clock ports.
+set flat_sdc $scratch/model_flat_${mode}_$corner.sdc
 set file [open $flat_sdc w]
-puts $file [port_referenced $scratch/func_model.sdc]
+puts $file [model_constraints $scratch/${mode}_model.sdc]
 close $file
 read_sdc $flat_sdc
 
 # PORTS AND CLOCK INSERTION
-# First without derates, as write_timing_model writes the arcs, then with the SDC's derates as signed off.
+# With the SDC's derates as signed off, which the model must hold, and without them as a figure.
 # Supply ports have no timing, and the clock ports are compared by their insertion delay.
 set skipped {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -78,7 +64,7 @@ foreach clock [all_clocks] {
 }
 
 proc record {stage} {
-  set table [open $::scratch/ports_flat_${::corner}_$stage.tsv w]
+  set table [open $::scratch/ports_flat_${::mode}_${::corner}_$stage.tsv w]
   foreach port [get_ports *] {
     if {[get_full_name $port] in $::skipped} continue
     puts $table "[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]"
@@ -87,7 +73,7 @@ proc record {stage} {
   # clock and both transitions at the pins.
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
-    set report_file $::scratch/latency_${::corner}_$name.txt
+    set report_file $::scratch/latency_${::mode}_${::corner}_$name.txt
     report_clock_latency -clock $clock -digits 3 > $report_file
     set file [open $report_file]
     set report [read $file]
@@ -111,10 +97,13 @@ proc record {stage} {
 }
 
 set derates {}
-foreach line [split [port_referenced $scratch/func_model.sdc] \n] {
+foreach line [split [model_constraints $scratch/${mode}_model.sdc] \n] {
   if {[string match set_timing_derate* $line]} {
     lappend derates $line
   }
+}
+if {[llength $derates] < 4} {
+  error "[llength $derates] derates read from $flat_sdc"
 }
 unset_timing_derate
 record plain
@@ -122,4 +111,4 @@ foreach line $derates {
   eval $line
 }
 record derated
-puts "flat timing recorded at $corner: [llength $derates] derates"
+puts "flat timing recorded for $mode at $corner: [llength $derates] derates"

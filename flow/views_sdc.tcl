@@ -10,5 +10,5 @@ read_spef -corner fast $views/kiviuq_rob_fast.spef
 # With the tree built the SDC propagates the clocks and ties each port budget to the register nearest the mean
 # arrival at both corners. The written file names that register and can be read without sdc.tcl.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 write_sdc -no_timestamp $views/kiviuq_rob_$mode.sdc
