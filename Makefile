@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include tb/netlist.mk
 include flow/views.mk
+include eco/eco.mk
 
 # FUNCTION
 bench:
@@ -29,25 +30,34 @@ early: $(BUILD)/flow/3_1_gpl.odb
 ci: bench mutants coverage clock-gate-sim clock-gate-sim-fails gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
-# Every result is rebuilt from the committed files, then every sign-off check runs and, beside it, the
-# project's own checks of the final database and netlist, one after another, logged to own_checks.log. All of
-# them run even when one fails. The sign-off's timing audits take about an hour a mode on this block, which
-# the own checks fit into.
+# Every result is rebuilt from the committed files: release 1.0's database, then the ECO on it. Both sign-off
+# configurations run side by side, release 1.0's on its database and the ECO's on the ECO's. Beside them run
+# the project's own checks of the ECO's final database and netlist, one after another (eco1/own_checks.log),
+# and the ECO's margins against release 1.0's (eco1/margins.log). All of them run even when one fails. The
+# sign-off's timing audits take about an hour a mode on this block, which the own checks fit into.
 OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-netsim clock-skew slvt-share idle-power area-report
+ECO_SIGNOFF_CONFIG := signoff/kiviuq_rob_eco1.toml
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. make does not hand
 # its -o options to the own checks' make: give them again in OWN_MAKE_ARGS.
 OWN_MAKE_ARGS ?=
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml views
+signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml eco1
 	@mkdir -p $(BUILD)
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_MAKE_ARGS) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$own || { status=1; echo "own checks failed, see $(BUILD)/own_checks.log"; }; \
-	grep -E "^(make: \*\*\*|[a-z_]+ = )" $(BUILD)/own_checks.log; \
+	$(MAKE) -k $(OWN_CHECKS) BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_CONSTRAINTS) $(ECO_KEEP) $(OWN_MAKE_ARGS) \
+	  > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) eco1-margins > $(ECO_BUILD)/margins.log 2>&1 & margins=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_release_1.0.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$release || { status=1; echo "release 1.0 sign-off failed, see $(BUILD)/signoff_release_1.0.log"; }; \
+	tail -1 $(BUILD)/signoff_release_1.0.log; \
+	wait $$own || { status=1; echo "own checks failed, see $(ECO_BUILD)/own_checks.log"; }; \
+	grep -E "^(make: \*\*\*|[a-z_]+ = )" $(ECO_BUILD)/own_checks.log; \
+	wait $$margins || { status=1; echo "margins of release 1.0 given away or not measured, see $(ECO_BUILD)/margins.log"; }; \
+	grep -E "GIVEN AWAY|given away|^ERROR" $(ECO_BUILD)/margins.log; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(ECO_BUILD)

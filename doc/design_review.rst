@@ -130,3 +130,8 @@ Second review
      - moderate
      - mbist cuts the paths into the test-point flops again, as func and tap do. The cut rests on a formal proof on the final netlist. With ``scan_mode`` and ``scan_en`` at 0, no flop, latch, clock gate, macro input or port depends on the outputs of the 9 test-point flops, for every value of the other inputs and registers.
      - ``make test-point-proof`` passes on the final netlist of the closure pass (114 s). ``make test-point-proof-fails`` shows it failing on a copy with one XOR from a test point into a ``bist_fail`` flop, naming that flop, and with ``scan_mode`` at 1. With the cut, the release run of 1.0 met mbist setup at SS by +7.2 ps and its own proof passed again on that run's final netlist (``runs/release-1.0.rst``), where the closure pass had timed these paths and missed by 0.393 ns on 8 test-point endpoints.
+   * - S8
+     - Sign-off held ``scan_en`` at 1 in shift and at 0 in every other mode, so no ``SE`` pin was timed. Timed as data within the scan port budget (40% of the shift period, minimum input delay 0), the release 1.0 database missed hold on the ``SE`` pins of the 30 register port flops that the first ``scan_en`` buffer drives: -35.2 ps at SS and -18.0 ps at FF (``registers.held_addr[5]_reg``). Their ``cfg_clk`` arrives through the port delay chain at 420.6 ps, while ``scan_en`` leaves the port at the mean ``clk`` arrival (347.8 ps) and reaches them through one buffer. A change of ``scan_en`` at the edge could reach these flops before they sample the old value.
+     - serious
+     - ECO 1 on the release database leaves ``scan_en`` free in shift and puts a buffer and delay cells on each ``scan_en`` branch whose ``SE`` pins were below 55 ps of hold, four branches with 99 pins (``eco/scan_enable.tcl``). The capture mode keeps ``scan_en`` at 0.
+     - ``make eco1`` times every ``SE`` pin at SS and FF before the ECO (must fail) and after it (must pass), and ``make signoff`` runs the ECO's sign-off configuration. See ``runs/eco1.rst`` for the figures.
