@@ -65,11 +65,18 @@ foreach mode $modes {
     foreach figure {setup_ps hold_ps} {
       set name $figure
       # Release 1.0's shift holds scan_en at 1, so its SE pins are untimed there: the ECO's shift is compared
-      # without them, and the SE pins on their own below.
+      # without them, and the SE pins on their own below. With scan_en free the ECO's shift also times the
+      # capture paths, so its reference is the worse of release 1.0's shift and capture.
+      set reference [dict get $before $mode,$corner,$figure]
       if {$mode eq "shift"} {
         set name [string map {_ps _without_se_ps} $figure]
+        set capture [dict get [read_table $folder/release_capture.tsv] capture,$corner,$figure]
+        if {[string is double -strict $capture] && ![string is double -strict $reference] || \
+            [string is double -strict $capture] && $capture < $reference} {
+          set reference "$capture (capture)"
+        }
       }
-      compare "$mode $corner $name" [dict get $before $mode,$corner,$figure] [dict get $after $mode,$corner,$name] 0
+      compare "$mode $corner $name" $reference [dict get $after $mode,$corner,$name] 0
     }
   }
   compare "$mode worst_slew_ps" [dict get $before $mode,both,worst_slew_ps] [dict get $after $mode,both,worst_slew_ps] 1

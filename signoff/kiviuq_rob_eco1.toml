@@ -6,7 +6,7 @@ design = "design.json"
 patience = 6
 
 # ECO 1 on release 1.0's final database: delay cells on the scan_en branches that missed hold once scan_en is
-# timed in shift (eco/scan_enable.tcl). The RTL and the flow are release 1.0's, so synthesis is its own.
+# timed in shift (eco/scan_enable.tcl). The RTL and the flow are release 1.0's, and so is the synthesized netlist.
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/eco1/flow/6_final.odb"
@@ -17,9 +17,16 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 # The ECO's buffers and delay cells with their nets, and the four scan_en branch nets that now drive them
-# instead of the SE pins. The fillers and decaps that gave up their place count as removed physical cells.
+# instead of the SE pins. The ten decaps that gave up their place need no entry, since placement passed with them
+# gone.
 except = ["eco1_se_*", "net26506", "net27526", "net27589", "net27590"]
-reason = "ECO 1 adds delay cells on the scan_en branch to the register port, in place of fillers, and reroutes the changed nets"
+reason = "ECO 1 adds a buffer and delay cells on four scan_en branches, in place of decaps, and reroutes the 14 nets that changed"
+
+# TARGETS
+# Hold is met in every mode with scan_en timed into every SE pin in shift.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
 
 # MODES
 # The ECO's copy of the constraints, in which shift times scan_en as data (eco/constraints.patch).

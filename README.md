@@ -19,11 +19,24 @@ from that run. `make handoff` on its database builds the views for chip integrat
 commit the timing models failed their check (606 of 2,441 port arcs at SS over the 10 ps tolerance). The models
 were mended after the release, and `make handoff` at fb75d6a on the same database passes every check: the
 abstract, the TAP table, and the timing models within 0.3 ps of the flat timing on every port arc at SS and FF
-(`runs/handoff-models.rst`). Nothing is open in `signoff/pending`. The release bars,
+(`runs/handoff-models.rst`). Nothing of release 1.0 is open in `signoff/pending`. The release bars,
 `make signoff THREADS=9 SIGNOFF_ARGS=--release` from a fresh clone of 1385971 (the release commit's flow, with
 the mended models) on 2026-12-23, gave **SIGNOFF PASS** with 30 checks passed and every own check passed; its
 database repeated the release run's (75,361 cells, 2,167 ECO swaps, the same figures within the record's 2%),
 and `make handoff` on it passed all three checks (`runs/release-bars.rst`).
+
+ECO 1 on release 1.0's database (`eco/`, `signoff/kiviuq_rob_eco1.toml`) times `scan_en` as data in shift, where
+release 1.0 held it constant and left every `SE` pin untimed. On release 1.0's database that missed hold on the
+`SE` pins of the 30 register port flops at the west edge (-35.2 ps at SS, -18.0 ps at FF). The ECO adds a buffer
+and one or two delay cells on each of four `scan_en` branches, in place of decaps, and reroutes the 14 changed
+nets alone. On its final database every `SE` pin meets setup and hold at SS and FF (worst hold +56.2 ps at SS,
++27.2 ps at FF), and no setup, hold, slew or skew margin of release 1.0 was given away (`make eco1-margins`).
+Checks of the ECO's sign-off run with `--only` passed `frozen`, `placement`, `lvs`, `grid`, `macros`, `slack`,
+`electrical` and `drc`, and `routing` failed on two corner-spacing markers on M3 beside rerouted nets, which
+stand in `signoff/pending` (`runs/eco1.rst`). The ECO is therefore not signed off. Its full sign-off, the own
+checks on its netlist and `make handoff` on its database have not been run, release 1.1 is not built or tagged,
+and the figures below are release 1.0's. The timing models now hold the block's own
+derates and cover func, shift and tap (`doc/integration.rst`, section Timing models).
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
@@ -60,7 +73,8 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 | `tests/cases/` | generated bench cases (see `model/gen_cases.py`) |
 | `constraints/` | one SDC per mode: `func`, `shift`, `capture`, `mbist`, `tap` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, the specification's limits and the open items |
+| `eco/` | ECO 1: the constraint patch, the ECO's scripts and its make file |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -91,6 +105,9 @@ rumur (Debian package `rumur`).
 | `make clock-gate-sim clock-gate-netsim` | the top-level testbench with a watch on the five root clock gates' outputs, on the RTL and on the final netlist: no edge in the idle window, edges under traffic and during a memory BIST run |
 | `make hold-gap` | hold slack of every endpoint in func, shift and capture at SS and FF, on the design repair database with global-route estimates and on the detailed-route database with extracted wires, and the gap between them (`runs/hold-gap.rst`; outside `make signoff`, 24 min at `-j2`) |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
-| `make signoff` | rebuilds every result, runs every sign-off check in every mode and corner, and the own checks above beside it (in `build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
+| `make eco1` | ECO 1 on release 1.0's final database in `build/eco1/flow/`: the patched constraints, every `SE` pin timed before (must fail) and after (must pass), delay cells, the routed ECO, final database and GDS |
+| `make eco1-margins eco1-margins-fails` | worst setup, hold and slew by mode and corner and clock skew, release 1.0 against ECO 1, failing where the ECO gives a margin away; and the same table failing on a damaged copy |
+| `make eco1-handoff eco1-picture` | every hand-off view of the ECO's database in `build/eco1/handoff/`; a picture of the ECO's cells at the west edge |
+| `make signoff` | rebuilds every result, release 1.0's database and ECO 1, runs release 1.0's and the ECO's sign-off side by side, and beside them the own checks above on the ECO's database (`build/eco1/own_checks.log`) and the ECO's margins; make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
 `build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads, and CI on the landing of 966c6be took 1,045 s.
