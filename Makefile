@@ -42,6 +42,9 @@ ECO_SIGNOFF_CONFIG := signoff/kiviuq_rob_eco1.toml
 # its -o options to the own checks' make: give them again in OWN_MAKE_ARGS.
 OWN_MAKE_ARGS ?=
 SIGNOFF_ARGS ?=
+# The ECO's configuration has arguments of its own, so that its first run can write its record while release
+# 1.0's run compares with release 1.0's (ECO_SIGNOFF_ARGS=--record).
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml eco1
 	@mkdir -p $(BUILD)
@@ -50,7 +53,7 @@ signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml eco1
 	  > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) eco1-margins > $(ECO_BUILD)/margins.log 2>&1 & margins=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_release_1.0.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	wait $$release || { status=1; echo "release 1.0 sign-off failed, see $(BUILD)/signoff_release_1.0.log"; }; \
 	tail -1 $(BUILD)/signoff_release_1.0.log; \
 	wait $$own || { status=1; echo "own checks failed, see $(ECO_BUILD)/own_checks.log"; }; \

@@ -47,17 +47,32 @@ $(ECO_FLOW)/7_1_place.odb: $(ECO_FLOW)/7_1_place.stamp | $(ECO_FLOW)/7_0_scan_en
 
 # DETAILED ROUTE OF THE CHANGED NETS
 # The router sees only the changed nets, in a scratch session that holds every other wire as a special wire,
-# and their routing is then encoded into the placed database (eco/route.py).
+# and their routing is then encoded into the placed database (eco/route.py). The router does not judge every
+# rule against special wires, so the spliced database is checked with its checker, all wires regular, around
+# each changed net. A marker that names a changed net or an ECO cell becomes a keep-out, and the round is run
+# again; three rounds at most. Each round's logs are kept (7_2_route_*_ROUND.log).
+ECO_ROUTE_ROUNDS = 1 2 3
 RUN_ECO_PYTHON = FLOW_HOME=$(FLOW_HOME) ECO_BUILD=$(ECO_FLOW) $(OPENROAD) -python -exit
 $(ECO_FLOW)/7_2_route.stamp: $(ECO_FLOW)/7_1_place.odb FORCE
 	$(call stamp,$< eco/route.py,$(shell $(OPENROAD) -version))
 
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.stamp
-	ECO_STEP=route $(RUN_ECO_PYTHON) eco/route.py > $(ECO_FLOW)/7_2_route_scratch.log 2>&1 \
-	  || { rm -f $@; tail -5 $(ECO_FLOW)/7_2_route_scratch.log; exit 1; }
-	ECO_STEP=splice $(RUN_ECO_PYTHON) eco/route.py > $(ECO_FLOW)/7_2_route.log 2>&1 \
-	  || { rm -f $@; tail -5 $(ECO_FLOW)/7_2_route.log; exit 1; }
-	grep -E "Number of violations|ANT-000|routed|encoded" $(ECO_FLOW)/7_2_route_scratch.log $(ECO_FLOW)/7_2_route.log | tail -6
+	rm -f $@ $(ECO_FLOW)/7_2_route_keepouts.tsv $(ECO_FLOW)/7_2_route_*_[0-9].log
+	@for round in $(ECO_ROUTE_ROUNDS); do \
+	  echo "round $$round"; \
+	  ECO_STEP=route $(RUN_ECO_PYTHON) eco/route.py > $(ECO_FLOW)/7_2_route_scratch_$$round.log 2>&1 \
+	    || { tail -5 $(ECO_FLOW)/7_2_route_scratch_$$round.log; exit 1; }; \
+	  grep -E "keep-outs|Number of violations" $(ECO_FLOW)/7_2_route_scratch_$$round.log | sed -n '1p;$$p'; \
+	  ECO_STEP=splice $(RUN_ECO_PYTHON) eco/route.py > $(ECO_FLOW)/7_2_route_splice_$$round.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO_FLOW)/7_2_route_splice_$$round.log; exit 1; }; \
+	  grep -E "ANT-000|encoded" $(ECO_FLOW)/7_2_route_splice_$$round.log; \
+	  if ECO_STEP=check $(RUN_ECO_PYTHON) eco/route.py > $(ECO_FLOW)/7_2_route_check_$$round.log 2>&1; then \
+	    grep "^markers" $(ECO_FLOW)/7_2_route_check_$$round.log; exit 0; fi; \
+	  rm -f $@; \
+	  grep -q "markers name the ECO's nets or cells" $(ECO_FLOW)/7_2_route_check_$$round.log \
+	    || { tail -5 $(ECO_FLOW)/7_2_route_check_$$round.log; exit 1; }; \
+	  grep "^MARKER" $(ECO_FLOW)/7_2_route_check_$$round.log; \
+	done; echo "markers remain after the last round"; exit 1
 
 # FINAL DATABASE AND GDS
 # The release's final stage and streaming, on the ECO's routed database, in the ECO's folder.

@@ -1,28 +1,102 @@
 import os
+import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
 # The detailed router, run on the whole routed database, reworked every net in its first pass and left 19,004
-# nets broken (runs/release-1.1.rst). Here it sees only the nets that the ECO changed. In a scratch session the
-# wires of every other net become special wires, which the router keeps as they are and routes around. The new
-# wires are then written out and encoded into the placed database, whose other wires are never touched.
+# nets broken (runs/eco1.rst). Here it sees only the nets that the ECO changed. In a scratch session the wires of
+# every other net become special wires, which the router keeps as they are and routes around. The new wires are
+# then written out and encoded into the placed database, whose other wires are never touched.
+#
+# Against special wires the router does not judge every rule: its first result left two M3 corner-spacing
+# markers beside held wires that its own checker finds once they are regular wires again. So the spliced
+# database is checked (ECO_STEP=check) with the router's checker around each changed net, in a session where
+# every wire is regular. Each marker that names a changed net or an ECO cell becomes a keep-out on its layer,
+# and the changed nets are routed again with the keep-outs in the scratch session (eco/eco.mk runs the rounds).
 
 build = os.environ["ECO_BUILD"]
 step = os.environ["ECO_STEP"]
+KEEPOUTS = os.path.join(build, "7_2_route_keepouts.tsv")
+# A keep-out covers the marker and one M3 pitch (36 nm) round it, so that the wire moves off that track's end.
+KEEPOUT_GROWTH = 36
 
 
-def changed_nets():
+def changes(wanted):
     names = []
     with open(os.path.join(build, "7_1_place_changes.tsv")) as table:
         for line in table:
             kind, name, _ = line.rstrip("\n").split("\t")
-            if kind == "net":
+            if kind == wanted:
                 names.append(name)
     if not names:
-        sys.exit("no changed net in 7_1_place_changes.tsv")
+        sys.exit(f"no {wanted} row in 7_1_place_changes.tsv")
     return names
+
+
+def changed_nets():
+    return changes("net")
+
+
+# KEEP-OUTS
+# Rows of layer and box in database units, one for each marker of an earlier round.
+def read_keepouts():
+    if not os.path.exists(KEEPOUTS):
+        return []
+    rows = []
+    with open(KEEPOUTS) as table:
+        for line in table:
+            layer, *box = line.split()
+            rows.append((layer, [int(value) for value in box]))
+    return rows
+
+
+def add_keepouts(block):
+    tech = block.getDb().getTech()
+    rows = read_keepouts()
+    for layer, box in rows:
+        if tech.findLayer(layer) is None:
+            sys.exit(f"keep-out on unknown layer {layer}")
+        odb.dbObstruction_create(block, tech.findLayer(layer), *box)
+    print(f"keep-outs from earlier rounds: {len(rows)}")
+
+
+def wire_box(net):
+    xs = []
+    ys = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            xs += [shape.shape.xMin(), shape.shape.xMax()]
+            ys += [shape.shape.yMin(), shape.shape.yMax()]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+# The router's report: a line "violation type: ...", then "srcs: net:A inst:B ...", then
+# "bbox = (x, y) - (x, y) on Layer L".
+def read_markers(report):
+    markers = []
+    with open(report) as file:
+        lines = [line.strip() for line in file if line.strip()]
+    index = 0
+    while index < len(lines):
+        if not lines[index].startswith("violation type:"):
+            sys.exit(f"{report}: line not read: {lines[index]}")
+        kind = lines[index].split(":", 1)[1].strip()
+        if not lines[index + 1].startswith("srcs:") or not lines[index + 2].startswith("bbox = "):
+            sys.exit(f"{report}: marker not read at {lines[index:index + 3]}")
+        sources = [source.split(":", 1)[1].replace("\\", "") for source in lines[index + 1].split()[1:]]
+        coordinates, layer = lines[index + 2][len("bbox = "):].split(" on Layer ")
+        numbers = re.findall(r"-?[0-9]+(?:\.[0-9]+)?", coordinates)
+        if len(numbers) != 4:
+            sys.exit(f"{report}: box not read: {lines[index + 2]}")
+        markers.append((kind, sources, layer.strip(), [float(value) for value in numbers]))
+        index += 3
+    return markers
 
 
 # The Tech object owns the database, so it is kept for the whole session.
@@ -148,6 +222,7 @@ names = changed_nets()
 if step == "route":
     tech, design, block = read_design()
     make_special(block, set(names))
+    add_keepouts(block)
     design.evalTclString("set_thread_count 8")
     command = (f"detailed_route -droute_end_iter 64 -output_drc {build}/7_2_route_drc.rpt "
                "-drc_report_iter_step 1 -verbose 1")
@@ -182,5 +257,48 @@ elif step == "splice":
     design.evalTclString("check_antennas")
     design.writeDb(os.path.join(build, "7_2_route.odb"))
     print(f"wires of {len(names)} nets encoded as routed; every connected signal net has a wire")
+elif step == "check":
+    # The spliced database as every later stage reads it: every wire regular. The router's checker runs on each
+    # changed net's box, grown by 0.5 um, and a marker counts when it names a changed net or an ECO cell.
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(os.path.join(build, "7_2_route.odb"))
+    block = design.getBlock()
+    design.evalTclString("set_thread_count 8")
+    ours = set(names) | set(changes("added"))
+    found = []
+    for name in names:
+        box = wire_box(block.findNet(name))
+        box = [box[0] - 500, box[1] - 500, box[2] + 500, box[3] + 500]
+        report = os.path.join(build, f"7_2_route_check_{name}.rpt")
+        if os.path.exists(report):
+            os.remove(report)
+        result = design.evalTclString(
+            "if {[catch {drt::check_drc -box {" + " ".join(str(value) for value in box) + "} -output_file " + report
+            + "} message]} { set message } else { set message checked }")
+        if result != "checked" or not os.path.exists(report):
+            sys.exit(f"the router's checker did not run on {name}: {result}")
+        for kind, sources, layer, numbers in read_markers(report):
+            if ours & set(sources):
+                found.append((kind, " ".join(sources), layer, numbers))
+    # The same marker can lie in the boxes of several nets.
+    found = sorted(set((kind, sources, layer, tuple(numbers)) for kind, sources, layer, numbers in found))
+    dbu = block.getDbUnitsPerMicron()
+    with open(os.path.join(build, "7_2_route_check.tsv"), "w") as table:
+        table.write("type\tsources\tlayer\tbox_um\n")
+        for kind, sources, layer, numbers in found:
+            table.write(f"{kind}\t{sources}\t{layer}\t{' '.join(f'{value:.4f}' for value in numbers)}\n")
+    print(f"markers naming a changed net or an ECO cell: {len(found)}")
+    if found:
+        rows = read_keepouts()
+        for kind, sources, layer, numbers in found:
+            box = [round(value * dbu) for value in numbers]
+            rows.append((layer, [box[0] - KEEPOUT_GROWTH, box[1] - KEEPOUT_GROWTH,
+                                 box[2] + KEEPOUT_GROWTH, box[3] + KEEPOUT_GROWTH]))
+            print(f"MARKER {kind} {sources} on {layer} at {numbers}")
+        with open(KEEPOUTS, "w") as table:
+            for layer, box in rows:
+                table.write(f"{layer} {' '.join(str(value) for value in box)}\n")
+        sys.exit(f"{len(found)} markers name the ECO's nets or cells; keep-outs written to {KEEPOUTS}")
 else:
     sys.exit(f"unknown step {step}")
