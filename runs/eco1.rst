@@ -138,6 +138,25 @@ A first version extracted the wires in the ECO stage's own session, which took t
 wire of the database it wrote. Sign-off's ``frozen`` found 56,005 changes on M2 alone (``patch gone``). The
 stage now reads the parasitics that the timing session before the ECO extracted, and ``frozen`` passes.
 
+The first routing left two corner-spacing markers on M3 that sign-off's ``routing`` found (below): a via of
+``eco1_se_net_0`` 18.1 nm diagonally from a via of ``_017315_``, and one of ``net27589`` beside ``net20500``, against
+the rule's 20 nm. The scratch router had ended with 0 violations, as it did not judge these corners against the
+held wires. Since a4727e3 the stage checks the spliced database with the router's own checker
+(``drt::check_drc``), every wire regular, on each changed net's box grown by 0.5 um, and a marker that names a
+changed net or an ECO cell fails the round. Each such marker becomes a keep-out on its layer, one M3 pitch
+(36 nm) wider on every side, and the scratch route runs again with the keep-outs, three rounds at most. On the
+rebuilt release database (``make eco1``, 13 min 21 s, 4.9 GB peak): round 1 gave the same routing as before and
+its check found exactly the two markers, round 2 rerouted ``eco1_se_net_0`` and ``net27589`` alone (the other 12
+nets' routing is word for word the same) and its check found none. The final netlist is byte for byte the same
+as before, and every ``SE`` pin still meets setup and hold (hold +56.2 ps at SS, +27.1 ps at FF).
+On that database, ``signoff run signoff/kiviuq_rob_eco1.toml --only routing,frozen -j 4`` passed both:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 152 s
+   PASS  routing      6 of 6 items passed, 482 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
 After the ECO
 -------------
 
@@ -194,10 +213,9 @@ sessions shared the machine (the first was killed for memory after four checks, 
    figures: wire_length_um=9.3653e+05 period_ns=1.176 setup_slack_ns=0.005746 hold_slack_ns=0.00101
 
 ``slack`` covers every mode and corner with the ECO's constraints, so the ``SE`` pins in shift are in it, and
-its worst setup and hold are release 1.0's (+5.7 ps, +1.0 ps). ``routing`` fails on two corner-spacing markers
-on M3, each between a net that the ECO rerouted and a neighbour. The scratch router held the neighbours as
-special wires and ended with no violation, so it did not judge these two corners; the cause is not confirmed.
-They stand in ``signoff/pending`` and the two nets are to be routed again.
+its worst setup and hold are release 1.0's (+5.7 ps, +1.0 ps). ``routing`` failed on two corner-spacing markers
+on M3, each between a net that the ECO rerouted and a neighbour that the scratch router held as special wire.
+These runs were on the first routing; the rounds above since reroute the two nets.
 
 ``frozen`` keeps ports, logic, clock tree, placement, pins, pin order and outline, and every wire and via on M1
 to M9, except the ECO's cells and nets and the four branch nets.
