@@ -220,14 +220,36 @@ These runs were on the first routing; the rounds above since reroute the two net
 ``frozen`` keeps ports, logic, clock tree, placement, pins, pin order and outline, and every wire and via on M1
 to M9, except the ECO's cells and nets and the four branch nets.
 
-What was not run
-----------------
+Hand-off views on the rerouted database
+---------------------------------------
+
+``make -j3 eco1-handoff`` on the same database (a4727e3, 47 min, 4.6 GB peak) built every view from the ECO's
+constraints and passed its three checks (``build/eco1/handoff/checks.txt``):
+
+.. code-block:: text
+
+   check check-abstract pass
+   check check-model pass
+   check tap-check pass
+   func  slow/fast: 2,441 port arcs compared, 0 above 10 ps, largest -0.3 / +0.3 ps (rel_data[277], [280])
+   shift slow/fast: 2,474 port arcs compared, 0 above 10 ps, 0 untimed, largest -0.3 / +0.3 ps
+   tap   slow/fast: 2,441 port arcs compared, 0 above 10 ps, largest -0.3 / +0.3 ps
+
+The 33 untimed port arcs in func and tap are those of the release database's models too. ``runs/eco1-west-edge.png``
+is drawn from this database (``make eco1-picture``).
+
+What was not run on this database
+---------------------------------
 
 - The ECO's full sign-off (the timing audits of ``constrained``, ``clocks`` and ``exceptions``, ``sdc``, power,
-  IR drop, the bench, equivalence and the rest), and release 1.0's sign-off beside it. ``make signoff`` from a
-  fresh clone, which builds release 1.1, was not run.
-- Of the own checks on the ECO's netlist, none but the ``SE`` timing and the margins below.
-- ``make eco1-handoff`` was started and stopped for memory.
+  IR drop, the bench, equivalence and the rest), and release 1.0's sign-off beside it. These run in release
+  1.1's fresh-clone ``make signoff`` (``runs/release-1.1.rst``).
+- The own checks on the ECO's netlist ran once before the reroute (whose netlist is byte for byte the same):
+  scan chains (16 chains, 1,205 shift cycles, 8,991 scan flops), the scan-enable proof (8,991 of 8,991), the
+  four-state reset (800 cycles, no unknown), MBIST through the TAP (status 0x005; 0x804 with fail bits 0x100
+  for the stuck header bit), release latency 5 cycles, both VCDs without failure and the clock-gate watch (no
+  root gate edge in the idle window). The run was stopped at ``clock-skew``, so skew, SLVT share, idle power
+  and area were not measured there.
 
 Margins
 -------
