@@ -246,7 +246,7 @@ What was not run on this database
   1.1's fresh-clone ``make signoff`` (``runs/release-1.1.rst``).
 - The own checks on the ECO's netlist ran once before the reroute (whose netlist is byte for byte the same):
   scan chains (16 chains, 1,205 shift cycles, 8,991 scan flops), the scan-enable proof (8,991 of 8,991), the
-  four-state reset (800 cycles, no unknown), MBIST through the TAP (status 0x005; 0x804 with fail bits 0x100
+  test-point proof (ABC: networks equivalent), the four-state reset (800 cycles, no unknown), MBIST through the TAP (status 0x005; 0x804 with fail bits 0x100
   for the stuck header bit), release latency 5 cycles, both VCDs without failure and the clock-gate watch (no
   root gate edge in the idle window). The run was stopped at ``clock-skew``, so skew, SLVT share, idle power
   and area were not measured there.
