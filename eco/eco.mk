@@ -40,6 +40,7 @@ $(ECO_FLOW)/7_0_scan_enable_before.tsv: $(ECO_START) $(ECO_BUILD)/constraints.st
 
 # DELAY CELLS AND PLACEMENT
 $(ECO_FLOW)/7_1_place.stamp: $(ECO_START) $(ECO_BUILD)/constraints.stamp FORCE
+	@mkdir -p $(ECO_FLOW)
 	$(call stamp,$(ECO_START) $(ECO_BUILD)/constraints.stamp eco/scan_enable.tcl flow/corners.tcl flow/extraction.tcl flow/grt_layers.tcl,$(shell $(OPENROAD) -version))
 
 $(ECO_FLOW)/7_1_place.odb: $(ECO_FLOW)/7_1_place.stamp | $(ECO_FLOW)/7_0_scan_enable_before.tsv
