@@ -30,11 +30,14 @@ early: $(BUILD)/flow/3_1_gpl.odb
 ci: bench mutants coverage clock-gate-sim clock-gate-sim-fails gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
-# Every result is rebuilt from the committed files: release 1.0's database, then the ECO on it. Both sign-off
-# configurations run side by side, release 1.0's on its database and the ECO's on the ECO's. Beside them run
-# the project's own checks of the ECO's final database and netlist, one after another (eco1/own_checks.log),
-# and the ECO's margins against release 1.0's (eco1/margins.log). All of them run even when one fails. The
-# sign-off's timing audits take about an hour a mode on this block, which the own checks fit into.
+# Every result is rebuilt from the committed files: release 1.0's database, then the ECO on it. Release 1.0's
+# sign-off starts as soon as its database is built, and the ECO is built beside it, so that the two sign-offs'
+# first, widest phases do not meet. Then the ECO's sign-off runs, and beside it the project's own checks of the
+# ECO's final database and netlist, one after another (eco1/own_checks.log), and the ECO's margins against
+# release 1.0's (eco1/margins.log). All of them run even when one fails. The sign-off's timing audits take about
+# two hours and a quarter on this block, which the rest fits into. Both sign-offs at 6 jobs, with the own checks,
+# the margins and a hand-off build beside them, ran this 48 GB machine out of memory (runs/eco1-signoff.rst):
+# use THREADS=4.
 OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-netsim clock-skew slvt-share idle-power area-report
 ECO_SIGNOFF_CONFIG := signoff/kiviuq_rob_eco1.toml
 
@@ -42,24 +45,27 @@ ECO_SIGNOFF_CONFIG := signoff/kiviuq_rob_eco1.toml
 # its -o options to the own checks' make: give them again in OWN_MAKE_ARGS.
 OWN_MAKE_ARGS ?=
 SIGNOFF_ARGS ?=
-# The ECO's configuration has arguments of its own, so that its first run can write its record while release
-# 1.0's run compares with release 1.0's (ECO_SIGNOFF_ARGS=--record).
+# The ECO's configuration has arguments of its own, so that the ECO's run can write its record or apply the
+# release bars while release 1.0's run compares with release 1.0's record. The sign-off refuses --record and
+# --release together.
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml eco1
+signoff: $(BUILD)/flow/6_final.gds $(BUILD)/flow/power_sources.toml
 	@mkdir -p $(BUILD)
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_CONSTRAINTS) $(ECO_KEEP) $(OWN_MAKE_ARGS) \
-	  > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) eco1-margins > $(ECO_BUILD)/margins.log 2>&1 & margins=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_release_1.0.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) eco1; then \
+	  $(MAKE) -k $(OWN_CHECKS) BUILD=$(ECO_BUILD) CONSTRAINTS=$(ECO_CONSTRAINTS) $(ECO_KEEP) $(OWN_MAKE_ARGS) \
+	    > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
+	  $(MAKE) eco1-margins > $(ECO_BUILD)/margins.log 2>&1 & margins=$$!; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	  wait $$own || { status=1; echo "own checks failed, see $(ECO_BUILD)/own_checks.log"; }; \
+	  grep -E "^(make: \*\*\*|[a-z_]+ = )" $(ECO_BUILD)/own_checks.log; \
+	  wait $$margins || { status=1; echo "margins of release 1.0 given away or not measured, see $(ECO_BUILD)/margins.log"; }; \
+	  grep -E "GIVEN AWAY|given away|^ERROR" $(ECO_BUILD)/margins.log; \
+	else status=1; echo "ECO 1 failed: no ECO sign-off, own checks or margins"; fi; \
 	wait $$release || { status=1; echo "release 1.0 sign-off failed, see $(BUILD)/signoff_release_1.0.log"; }; \
 	tail -1 $(BUILD)/signoff_release_1.0.log; \
-	wait $$own || { status=1; echo "own checks failed, see $(ECO_BUILD)/own_checks.log"; }; \
-	grep -E "^(make: \*\*\*|[a-z_]+ = )" $(ECO_BUILD)/own_checks.log; \
-	wait $$margins || { status=1; echo "margins of release 1.0 given away or not measured, see $(ECO_BUILD)/margins.log"; }; \
-	grep -E "GIVEN AWAY|given away|^ERROR" $(ECO_BUILD)/margins.log; \
 	exit $$status
 
 clean:

@@ -29,14 +29,12 @@ ECO 1 on release 1.0's database (`eco/`, `signoff/kiviuq_rob_eco1.toml`) times `
 release 1.0 held it constant and left every `SE` pin untimed. On release 1.0's database that missed hold on the
 `SE` pins of the 30 register port flops at the west edge (-35.2 ps at SS, -18.0 ps at FF). The ECO adds a buffer
 and one or two delay cells on each of four `scan_en` branches, in place of decaps, and reroutes the 14 changed
-nets alone. On its final database every `SE` pin meets setup and hold at SS and FF (worst hold +56.2 ps at SS,
-+27.2 ps at FF), and no setup, hold, slew or skew margin of release 1.0 was given away (`make eco1-margins`).
-Checks of the ECO's sign-off run with `--only` passed `frozen`, `placement`, `lvs`, `grid`, `macros`, `slack`,
-`electrical` and `drc`, and `routing` failed on two corner-spacing markers on M3 beside rerouted nets, which
-stand in `signoff/pending` (`runs/eco1.rst`). The ECO is therefore not signed off. Its full sign-off, the own
-checks on its netlist and `make handoff` on its database have not been run, release 1.1 is not built or tagged,
-and the figures below are release 1.0's. The timing models now hold the block's own
-derates and cover func, shift and tap (`doc/integration.rst`, section Timing models).
+nets alone, checked with the router's own checker and routed again where a wire breaks a rule. On its final
+database every `SE` pin meets setup and hold at SS and FF (worst hold +56.2 ps at SS, +27.1 ps at FF), and no
+setup, hold, slew or skew margin of release 1.0 was given away (`make eco1-margins`). The ECO's first full sign-off, in a fresh clone (`runs/eco1-signoff.rst`), passed all 25 checks that had ended by 08:16, frozen, routing, drc, slack and the bench among them, with every own check, the margins and `make eco1-handoff` passing; its timing audits were still running.
+Release 1.1 is not tagged: no `signoff run --release` of the ECO's configuration and no uninterrupted
+fresh-clone `make signoff` have been run, and the figures below are release 1.0's. The timing models hold the
+block's own derates and cover func, shift and tap (`doc/integration.rst`, section Timing models).
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
@@ -108,6 +106,6 @@ rumur (Debian package `rumur`).
 | `make eco1` | ECO 1 on release 1.0's final database in `build/eco1/flow/`: the patched constraints, every `SE` pin timed before (must fail) and after (must pass), delay cells, the routed ECO, final database and GDS |
 | `make eco1-margins eco1-margins-fails` | worst setup, hold and slew by mode and corner and clock skew, release 1.0 against ECO 1, failing where the ECO gives a margin away; and the same table failing on a damaged copy |
 | `make eco1-handoff eco1-picture` | every hand-off view of the ECO's database in `build/eco1/handoff/`; a picture of the ECO's cells at the west edge |
-| `make signoff` | rebuilds every result, release 1.0's database and ECO 1, runs release 1.0's and the ECO's sign-off side by side, and beside them the own checks above on the ECO's database (`build/eco1/own_checks.log`) and the ECO's margins; make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
+| `make signoff` | rebuilds every result: release 1.0's database, then ECO 1 beside release 1.0's sign-off; then the ECO's sign-off, and beside it the own checks above on the ECO's database (`build/eco1/own_checks.log`) and the ECO's margins; `ECO_SIGNOFF_ARGS` are the ECO's run's own (`--record` or `--release`, never both); use `THREADS=4` on a 48 GB machine (`runs/eco1-signoff.rst`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
 `build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads, and CI on the landing of 966c6be took 1,045 s.
