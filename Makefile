@@ -34,10 +34,10 @@ ci: bench mutants coverage clock-gate-sim clock-gate-sim-fails gpl check-floorpl
 # sign-off starts as soon as its database is built, and the ECO is built beside it, so that the two sign-offs'
 # first, widest phases do not meet. Then the ECO's sign-off runs, and beside it the project's own checks of the
 # ECO's final database and netlist, one after another (eco1/own_checks.log), and the ECO's margins against
-# release 1.0's (eco1/margins.log). All of them run even when one fails. The sign-off's timing audits take about
-# two hours and a quarter on this block, which the rest fits into. Both sign-offs at 6 jobs, with the own checks,
-# the margins and a hand-off build beside them, ran this 48 GB machine out of memory (runs/eco1-signoff.rst):
-# use THREADS=4.
+# release 1.0's (eco1/margins.log). All of them run even when one fails. The sign-off's timing audits, one a mode
+# at SS, take 60 to 85 minutes each and run two at a time at 6 jobs, and the rest fits beside them. Both
+# sign-offs at 6 jobs, started together, with the own checks, the margins and a hand-off build beside them,
+# ran this 48 GB machine out of memory (runs/eco1-signoff.rst).
 OWN_CHECKS = scan-chains scan-enable-proof test-point-proof scan-sim xprop-sim mbist-sim latency-sim netlist-vcd clock-gate-netsim clock-skew slvt-share idle-power area-report
 ECO_SIGNOFF_CONFIG := signoff/kiviuq_rob_eco1.toml
 

@@ -127,15 +127,21 @@ checks (``check-abstract``, ``check-model``, ``tap-check``). The models of func 
 shift 2,474, with none over the 10 ps tolerance and the largest difference 0.3 ps. ``make check-model-fails``
 failed on all three damaged models, as it must.
 
-Memory
-------
+Memory and time
+---------------
 
 Both sign-offs at 6 jobs, with the own checks, the margins and the hand-off build beside them, went up to
 47.2 GB, and the kernel killed a 7.1 GB OpenROAD process at 07:01, most likely a routing tile of release 1.0's
-sign-off. ``make signoff`` now
-starts release 1.0's sign-off as soon as its database is built and the ECO beside it, so that the two
-sign-offs' first phases, where most of their jobs load the database, come about 25 minutes apart, and its
-comment asks for ``THREADS=4``. That arrangement has not been run yet.
+sign-off. The peak came in the first half hour of the ECO's sign-off, while release 1.0's was also in its wide
+first phase; once both were in their timing audits the machine held 24 to 35 GB. ``make signoff`` now starts
+release 1.0's sign-off as soon as its database is built and the ECO beside it, so that the two first phases come
+about 25 minutes apart. That arrangement has not been run yet.
+
+The timing audits are the long pole. At 6 jobs each sign-off ran them two modes at a time, one OpenROAD session
+of about 3.3 GB a mode, from 23 to 26 minutes after its start: release 1.0's shift audit took 69 min and func
+85 min; mbist then took 38 min, and capture was still running after 65 min, beside tap. A sign-off at 6 jobs
+therefore takes well over 3 hours here, against 2 h 19 min at 9 jobs in the release bars
+(``runs/release-bars.rst``).
 
 What this run does not show
 ---------------------------

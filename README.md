@@ -106,6 +106,6 @@ rumur (Debian package `rumur`).
 | `make eco1` | ECO 1 on release 1.0's final database in `build/eco1/flow/`: the patched constraints, every `SE` pin timed before (must fail) and after (must pass), delay cells, the routed ECO, final database and GDS |
 | `make eco1-margins eco1-margins-fails` | worst setup, hold and slew by mode and corner and clock skew, release 1.0 against ECO 1, failing where the ECO gives a margin away; and the same table failing on a damaged copy |
 | `make eco1-handoff eco1-picture` | every hand-off view of the ECO's database in `build/eco1/handoff/`; a picture of the ECO's cells at the west edge |
-| `make signoff` | rebuilds every result: release 1.0's database, then ECO 1 beside release 1.0's sign-off; then the ECO's sign-off, and beside it the own checks above on the ECO's database (`build/eco1/own_checks.log`) and the ECO's margins; `ECO_SIGNOFF_ARGS` are the ECO's run's own (`--record` or `--release`, never both); use `THREADS=4` on a 48 GB machine (`runs/eco1-signoff.rst`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
+| `make signoff` | rebuilds every result: release 1.0's database, then ECO 1 beside release 1.0's sign-off; then the ECO's sign-off, and beside it the own checks above on the ECO's database (`build/eco1/own_checks.log`) and the ECO's margins; `ECO_SIGNOFF_ARGS` are the ECO's run's own (`--record` or `--release`, never both); both sign-offs at 6 jobs started together ran a 48 GB machine out of memory (`runs/eco1-signoff.rst`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
 `build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads, and CI on the landing of 966c6be took 1,045 s.
