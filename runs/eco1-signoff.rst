@@ -83,14 +83,17 @@ antenna rules); the timing audits (``clocks``, ``sdc``, ``constrained``, ``excep
    PASS  mutants      2 of 2 items passed, 2532 s
 
 ``frozen`` compares the ECO's final database with release 1.0's, rebuilt in this run, and ``routing`` passes on
-the rerouted nets.
+the rerouted nets. At 09:57 nothing more had reported: the audits of func, shift, capture and mbist had
+finished, and tap's, started at 09:15, was running. The machine's session ended before the run did, so the
+four audit checks, ``levels``, ``goals``, ``faults`` and ``record`` have no result, and no record was written.
 
 Release 1.0's sign-off on the same run
 --------------------------------------
 
 At 08:16, 1 h 44 min into the run, 24 checks had passed (among them ``drc``, ``slack``, ``ir`` and ``mutants``),
 ``frozen`` and ``antenna`` had nothing to judge, and ``routing`` had not reported; the timing audits were still
-running.
+running. At 09:57 no more had reported: the audits of func, shift, capture and mbist had finished and tap's,
+started at 08:58, was running, and ``routing`` had still not reported.
 
 Own checks on the ECO's database
 --------------------------------
@@ -139,7 +142,7 @@ about 25 minutes apart. That arrangement has not been run yet.
 
 The timing audits are the long pole. At 6 jobs each sign-off ran them two modes at a time, one OpenROAD session
 of about 3.3 GB a mode, from 23 to 26 minutes after its start: release 1.0's shift audit took 69 min and func
-85 min; mbist then took 38 min, and capture was still running after 65 min, beside tap. A sign-off at 6 jobs
+85 min; mbist then took 38 min, capture about 70 min, and tap was still running after an hour. A sign-off at 6 jobs
 therefore takes well over 3 hours here, against 2 h 19 min at 9 jobs in the release bars
 (``runs/release-bars.rst``).
 

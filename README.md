@@ -31,7 +31,7 @@ release 1.0 held it constant and left every `SE` pin untimed. On release 1.0's d
 and one or two delay cells on each of four `scan_en` branches, in place of decaps, and reroutes the 14 changed
 nets alone, checked with the router's own checker and routed again where a wire breaks a rule. On its final
 database every `SE` pin meets setup and hold at SS and FF (worst hold +56.2 ps at SS, +27.1 ps at FF), and no
-setup, hold, slew or skew margin of release 1.0 was given away (`make eco1-margins`). The ECO's first full sign-off, in a fresh clone (`runs/eco1-signoff.rst`), passed all 25 checks that had ended by 08:16, frozen, routing, drc, slack and the bench among them, with every own check, the margins and `make eco1-handoff` passing; its timing audits were still running.
+setup, hold, slew or skew margin of release 1.0 was given away (`make eco1-margins`). The ECO's first full sign-off, in a fresh clone (`runs/eco1-signoff.rst`), passed all 25 checks that ended (frozen, routing, drc, slack and the bench among them), with every own check, the margins and `make eco1-handoff` passing; its four timing audit checks had not ended when the session did, so it has no verdict and wrote no record.
 Release 1.1 is not tagged: no `signoff run --release` of the ECO's configuration and no uninterrupted
 fresh-clone `make signoff` have been run, and the figures below are release 1.0's. The timing models hold the
 block's own derates and cover func, shift and tap (`doc/integration.rst`, section Timing models).
