@@ -7,6 +7,7 @@
     "rtl/rob_sram_data.v",
     "rtl/rob_sram_header.v",
     "rtl/rob_order.v",
+    "rtl/rob_bank_map.v",
     "rtl/rob_return.v",
     "rtl/rob_bank.v",
     "rtl/rob_release.v",

@@ -23,8 +23,11 @@ FREE_SLOT = "free_slot"
 DUPLICATE = "duplicate"
 
 
+BANK_OFFSET = (3, 2, 3, 1, 1, 1, 2, 0, 2, 0, 1, 0, 1, 1, 3, 3)
+
+
 def bank_of(slot):
-    return (slot ^ (slot >> 2) ^ (slot >> 4) ^ (slot >> 6)) & 3
+    return (slot & 3) ^ BANK_OFFSET[(slot >> 2) & 15] ^ ((slot >> 6) & 1)
 
 
 def bank_word_of(slot):

@@ -31,7 +31,10 @@ module rob_release (
     // READ CYCLE
     wire [1:0] grant_bank;
 
-    assign grant_bank = gnt_slot[1:0] ^ gnt_slot[3:2] ^ gnt_slot[5:4] ^ gnt_slot[7:6];
+    rob_bank_map grant_map (
+        .slot (gnt_slot),
+        .bank (grant_bank)
+    );
 
     assign rd_valid = gnt_valid;
     assign rd_bank = grant_bank;

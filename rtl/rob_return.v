@@ -277,8 +277,15 @@ module rob_return (
     wire [3:0]  port_bank;
     wire [15:0] port_macro;
 
-    assign port_bank[1:0] = ret0_slot[1:0] ^ ret0_slot[3:2] ^ ret0_slot[5:4] ^ ret0_slot[7:6];
-    assign port_bank[3:2] = ret1_slot[1:0] ^ ret1_slot[3:2] ^ ret1_slot[5:4] ^ ret1_slot[7:6];
+    rob_bank_map port0_map (
+        .slot (ret0_slot),
+        .bank (port_bank[1:0])
+    );
+
+    rob_bank_map port1_map (
+        .slot (ret1_slot),
+        .bank (port_bank[3:2])
+    );
 
     genvar index;
     genvar code;
