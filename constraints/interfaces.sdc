@@ -72,7 +72,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks tck] -to [get_pins {m
 set_false_path -hold -from [get_clocks tck] -to [get_pins {mbist.start_sync.first_stage*/D}]
 
 # CLK TO TCK
-# MBIST done and active return to tck through a two-flop synchronizer. They never change together.
+# MBIST done and active return to tck through one two-flop synchronizer. Every change of the pair is one bit,
+# because under rst_n active falls an edge before done.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {tap.status_sync.first_stage*/D}]
 # Asynchronous clocks, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_pins {tap.status_sync.first_stage*/D}]

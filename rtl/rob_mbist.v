@@ -34,7 +34,7 @@ module rob_mbist (
         .data_out (start_seen)
     );
 
-    // The edge detector takes no reset, so a request still standing after rst_n does not start a second run
+    // The edge detector takes no reset, so a request that rises or stands during rst_n starts no run after it
     always @(posedge clk) begin
         start_last <= start_seen;
     end
@@ -85,7 +85,7 @@ module rob_mbist (
             phase <= 1'b0;
             background <= 1'b0;
             address_count <= 7'd0;
-            done_flag <= 1'b0;
+            done_flag <= done_flag & active_flag;
             active_flag <= 1'b0;
         end else if (begin_run) begin
             running <= 1'b1;
@@ -97,12 +97,13 @@ module rob_mbist (
             background <= 1'b0;
             address_count <= 7'd0;
             done_flag <= 1'b0;
-            active_flag <= 1'b1;
         end else if (running && !start_seen) begin
             running <= 1'b0;
             active_flag <= 1'b0;
         end else if (running) begin
             clearing <= 1'b0;
+            if (clearing)
+                active_flag <= 1'b1;
             if (!clearing && !finishing && !single_phase)
                 phase <= ~phase;
             if (address_step)
@@ -146,7 +147,9 @@ module rob_mbist (
     assign bist_cmp_en = stepping & ~single_phase & phase;
     assign bist_clear = running & clearing;
 
-    // done and active change one at a time (idle 00, running 01, done 11), so the TAP can synchronize them apart
+    // The pair {done, active} crosses to tck through one synchronizer, so every change is one bit: idle 00,
+    // running 01, done 11. A run clears done in its first cycle and sets active in its second. Under rst_n active
+    // falls one edge before done (11, 10, 00), and the TAP reads 10 as idle.
     assign done = done_flag;
     assign active = active_flag;
     assign fail_status = fail_flags;

@@ -87,7 +87,8 @@ module rob_tap (
     reg [3:0] instruction;
     reg [3:0] instruction_shift;
 
-    always @(posedge tck or negedge trst_n) begin
+    // Falling edge in Update-IR
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n)
             instruction <= IR_IDCODE;
         else if (state == TEST_LOGIC_RESET)
@@ -107,8 +108,8 @@ module rob_tap (
     wire done_seen;
     wire active_seen;
     reg  run_request;
-    reg  restart;
 
+    // done and active change one bit at a time, so they share one synchronizer
     rob_sync #(
         .WIDTH (2)
     ) status_sync (
@@ -123,30 +124,30 @@ module rob_tap (
 
     reg [31:0] data_shift;
 
-    wire start_write = (state == UPDATE_DR) & select_control & data_shift[0];
-
-    // The request stays up until Test-Logic-Reset, which stops a run. A start over a standing request drops it
-    // for one tck cycle, so that the controller sees a new rising edge.
-    always @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
-            run_request <= 1'b0;
-            restart <= 1'b0;
-        end else if (state == TEST_LOGIC_RESET) begin
-            run_request <= 1'b0;
-            restart <= 1'b0;
-        end else if (start_write) begin
-            run_request <= ~run_request;
-            restart <= run_request;
-        end else begin
-            run_request <= run_request | restart;
-            restart <= 1'b0;
-        end
-    end
-
     wire run_busy = active_seen & ~done_seen;
     wire run_done = active_seen & done_seen;
     wire [8:0] run_fail = run_done ? mbist_fail : 9'd0;
     wire run_pass = run_done & ~(|mbist_fail);
+
+    wire start_write = (state == UPDATE_DR) & select_control & data_shift[0];
+    wire start_clear = (state == CAPTURE_DR) & select_control & ~run_busy;
+
+    // The controller starts a run when the request rises and stops it when the request falls. A scan of
+    // MBIST_CONTROL that captures running 0 lowers the request in Capture-DR, so its Update-DR gives a new rising
+    // edge even over a request left standing by a completed run or by a start lost in rst_n. A scan that captures
+    // running 1 leaves the request standing, and its start is ignored. A run's active flag reaches the status
+    // synchronizer at most 5 clk cycles after its Update-DR, before the next rising tck edge, so the earliest
+    // following Capture-DR already reads running 1.
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n)
+            run_request <= 1'b0;
+        else if (state == TEST_LOGIC_RESET)
+            run_request <= 1'b0;
+        else if (start_write)
+            run_request <= 1'b1;
+        else if (start_clear)
+            run_request <= 1'b0;
+    end
 
     assign mbist_start = run_request;
 

@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after global placement and the chains are st
 [[crossing]]
 scheme = "synchroniser"
 from = ["registers.cfg_request_reg", "registers.clk_ack_reg", "tap.run_request_reg", "mbist.active_flag_reg", "mbist.done_flag_reg"]
-reason = "four-phase register handshake between cfg_clk and clk, MBIST start from tck into clk, MBIST state from clk into tck"
+reason = "four-phase register handshake between cfg_clk and clk, MBIST start request from tck into clk, and MBIST done and active from clk into tck as one pair that changes one bit at a time, since active falls an edge before done under rst_n"
 
 [[crossing]]
 scheme = "reset"
