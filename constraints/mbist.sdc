@@ -12,9 +12,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
-# MBIST owns the macros, so their inputs come from the controller. The flop has only an inverted output, so
-# QN is 0 while the controller runs.
-set_case_analysis 0 [get_pins mbist.running_reg/QN]
+# The controller's running flag is left free. It rises when a run starts, which may be during traffic, and falls
+# when the run ends, both at speed, and it clears the sticky fail bits and drives the traffic units' reset and
+# the port gates. So this mode times its paths, and the macro inputs from the controller and from the datapath.
 
 # TEST POINTS
 # The parity flops of the macro inputs are read only through the scan-mode read-data multiplexers and the next
