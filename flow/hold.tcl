@@ -58,9 +58,12 @@ proc insert_hold_buffer {pin cell} {
 # In shift the path from one scan flop's QN to the next one's SI is a wire, and clock skew leaves many of them
 # short of hold. In shift and capture the tester clocks cfg_clk in phase with clk, so the few cfg_clk registers
 # fed from clk are timed too, and it drives the resets against the clocks, so the reset synchronizers' removal
-# is timed. The caller reads the scan mode's SDC first.
+# is timed. scan_en is data in shift, and its branches reach the SE pins of the register port's cfg_clk flops
+# ahead of their delayed clock, so every SE pin and clock gate test enable is an endpoint too. The caller reads
+# the scan mode's SDC first.
 proc repair_scan_hold {margin_ps rounds parasitics} {
-  set endpoints [concat [get_pins */SI] [get_pins {registers.rdata_out*/D registers.ack_sync.first_stage*/D}] \
+  set endpoints [concat [get_pins */SI] [get_pins */SE] \
+    [get_pins {registers.rdata_out*/D registers.ack_sync.first_stage*/D}] \
     [get_pins {clk_reset.*/RESETN cfg_reset.*/RESETN}]]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
