@@ -13,7 +13,16 @@ module kiviuq_rob_tb;
   localparam int LATENCY_LIMIT = 8;
   localparam int REGISTER_ACK_CYCLES = 10;
   localparam int MBIST_CYCLES = 6000;
+  localparam int RUN_START_LIMIT = 100;     // clk cycles from a start's scan to the run taking the ports
   localparam real MIN_RELEASE_GBPS = 51.2;
+  localparam int BLOCK_LINES = 60;
+  localparam int BLOCK_DELAY = 100;
+  localparam int CHANNEL_FRAME = 17;         // the channel moves 16 lines in 17 cycles
+  localparam int BACKLOG_LIMIT = 12;
+  localparam int BACKLOG_AVERAGE = 300;     // cycles over which the backlog is averaged at each end
+  localparam int BLOCK_WARM_UP = 300;
+  localparam int LOADED_CYCLES = 1300;
+  localparam int PACED_CYCLES = 2300;
   localparam real CFG_PERIOD = 5.0;
   localparam real TCK_PERIOD = 20.0;
   localparam real SAMPLE_LEAD = 0.05;
@@ -41,6 +50,7 @@ module kiviuq_rob_tb;
   localparam int CONTROLLER_OFF = 0;
   localparam int CONTROLLER_RANDOM = 1;
   localparam int CONTROLLER_WINDOW = 2;
+  localparam int CONTROLLER_BLOCKS = 3;
 
   localparam int RELEASE_HIGH = 0;
   localparam int RELEASE_LOW = 1;
@@ -311,6 +321,8 @@ module kiviuq_rob_tb;
   int requester_turn = 0;
   bit requester_frozen [REQUESTERS];
   bit bypass_frozen = 1'b0;
+  bit channel_paced = 1'b0;
+  int request_credit = 0;
 
   initial
     for (int requester = 0; requester < REQUESTERS; requester++)
@@ -341,6 +353,8 @@ module kiviuq_rob_tb;
     end
     if (!request_auto || request_budget == 0 || requester_list.size() == 0 || chance(request_stall_percent))
       return;
+    if (channel_paced && request_credit <= 0)
+      return;
     for (int attempt = 0; attempt < requester_list.size(); attempt++) begin
       int choice;
       if (request_round_robin) begin
@@ -355,6 +369,8 @@ module kiviuq_rob_tb;
         request.not_before = 0;
         request.tag = -1;
         present_request(request, 1'b0);
+        if (channel_paced)
+          request_credit--;
         return;
       end
     end
@@ -413,11 +429,11 @@ module kiviuq_rob_tb;
           return_pool.push_back(pending);
         end
       end
-      CONTROLLER_WINDOW: begin
+      CONTROLLER_WINDOW, CONTROLLER_BLOCKS: begin
         if (window_lines.size() == 0)
           window_opened = cycle;
         window_lines.push_back(index);
-        if (window_lines.size() >= window_size)
+        if (window_lines.size() >= (controller_mode == CONTROLLER_BLOCKS ? BLOCK_LINES : window_size))
           close_window();
       end
       default: ;
@@ -433,6 +449,10 @@ module kiviuq_rob_tb;
     longint base;
     if (window_lines.size() == 0)
       return;
+    if (controller_mode == CONTROLLER_BLOCKS) begin
+      close_block();
+      return;
+    end
     if (window_row_hits) begin
       foreach (window_lines[position]) begin
         int requester;
@@ -483,6 +503,43 @@ module kiviuq_rob_tb;
         return_fifo[member ^ int'(swap)].push_back(order[2 * pair + member]);
       end
     end
+    window_lines.delete();
+  endfunction
+
+  // A block comes back one requester at a time, in the order of requester_list, each line in allocation order
+  // with both sectors in one cycle. Paced by the channel, each sector takes a port at random.
+  function automatic void close_block();
+    pending_t pending;
+    int groups [$];
+    longint base;
+    int pair;
+    foreach (requester_list[position])
+      groups.push_back(requester_list[position]);
+    foreach (window_lines[position]) begin
+      int requester;
+      requester = lines[window_lines[position] % RECORDS].requester;
+      if (!(requester inside {groups}))
+        groups.push_back(requester);
+    end
+    base = window_opened + BLOCK_DELAY;
+    if (base <= cycle)
+      base = cycle + 1;
+    pair = 0;
+    foreach (groups[group])
+      foreach (window_lines[position])
+        if (lines[window_lines[position] % RECORDS].requester == groups[group]) begin
+          for (int sector = 0; sector < 2; sector++) begin
+            int port;
+            port = sector;
+            if (channel_paced)
+              port = random_below(2);
+            pending.line = window_lines[position];
+            pending.sector = sector[0];
+            pending.earliest = base + pair + (channel_paced ? pair / (CHANNEL_FRAME - 1) : 0);
+            return_fifo[port].push_back(pending);
+          end
+          pair++;
+        end
     window_lines.delete();
   endfunction
 
@@ -550,7 +607,7 @@ module kiviuq_rob_tb;
     end
     if (return_pause || chance(return_stall_percent))
       return;
-    if (controller_mode == CONTROLLER_WINDOW) begin
+    if (controller_mode == CONTROLLER_WINDOW || controller_mode == CONTROLLER_BLOCKS) begin
       if (return_fifo[port].size() > 0 && return_fifo[port][0].earliest <= cycle)
         present_return(port, pending_return(return_fifo[port].pop_front()), 1'b0);
     end else if (controller_mode == CONTROLLER_RANDOM) begin
@@ -568,6 +625,18 @@ module kiviuq_rob_tb;
         return_pool.delete(position);
       end
     end
+  endfunction
+
+  // Lines the channel has sent that the block has not yet taken: requests owed and sectors due.
+  function automatic real channel_backlog();
+    int due;
+    due = 0;
+    for (int port = 0; port < 2; port++) begin
+      foreach (return_fifo[port][position])
+        due += int'(return_fifo[port][position].earliest <= cycle);
+      due += int'(ret_valid[port]);
+    end
+    return real'(request_credit) + real'(due) / 2.0;
   endfunction
 
   function automatic int returns_pending();
@@ -1063,7 +1132,11 @@ module kiviuq_rob_tb;
       if (controller_mode == CONTROLLER_WINDOW && window_lines.size() > 0 &&
           (window_flush || cycle - window_opened > 2 * window_size))
         close_window();
+      if (controller_mode == CONTROLLER_BLOCKS && window_flush)
+        close_window();
       window_flush = 1'b0;
+      if (channel_paced && cycle % CHANNEL_FRAME != 0)
+        request_credit++;
       drive_request();
       drive_return(0);
       drive_return(1);
@@ -1607,6 +1680,8 @@ module kiviuq_rob_tb;
 
   task automatic workload_phase(string name, int length, int warm_up, output real gbps);
     longint start;
+    real backlog_start;
+    real backlog_end;
     start = cycle;
     window_start = start + warm_up;
     window_end = start + length;
@@ -1616,21 +1691,73 @@ module kiviuq_rob_tb;
     window_return_stalls = 0;
     window_return_idle = 0;
     window_release_idle = 0;
-    wait_cycles(length + 1);
+    wait_cycles(warm_up + 1);
+    backlog_start = 0.0;
+    backlog_end = 0.0;
+    for (int position = 0; position < length - warm_up; position++) begin
+      if (position < BACKLOG_AVERAGE)
+        backlog_start += channel_backlog() / BACKLOG_AVERAGE;
+      if (position >= length - warm_up - BACKLOG_AVERAGE)
+        backlog_end += channel_backlog() / BACKLOG_AVERAGE;
+      @(posedge clk);
+    end
     gbps = 64.0 * window_releases / (real'(window_end - window_start) * period_ns);
     $display("workload %s: %0d lines released in %0d cycles, %0.2f GB/s", name, window_releases,
              window_end - window_start, gbps);
     $display("workload %s: request stalls %0d (%0d on a slot waiting for data), return stalls %0d, return ports idle %0d, release port idle %0d cycles, %0d lines outstanding",
              name, window_request_stalls, window_request_full, window_return_stalls, window_return_idle,
              window_release_idle, live_count);
+    if (channel_paced) begin
+      $display("workload %s: channel backlog %0.1f lines over the window's first %0d cycles, %0.1f over its last", name,
+               backlog_start, BACKLOG_AVERAGE, backlog_end);
+      if (backlog_end - backlog_start > BACKLOG_LIMIT)
+        fail($sformatf("workload %s: the block fell %0.1f lines behind the channel in %0d cycles", name,
+                       backlog_end - backlog_start, window_end - window_start - BACKLOG_AVERAGE));
+    end
+  endtask
+
+  // Requesters 0 to count - 1 on streams 0 to count - 1
+  task automatic map_requesters_in_order(int count);
+    for (int index = 0; 8 * index < count; index++) begin
+      bit [31:0] value;
+      value = map_value(index);
+      for (int field = 0; field < 8 && 8 * index + field < count; field++)
+        value[4 * field +: 4] = 4'(8 * index + field);
+      map_write(index, value);
+    end
+  endtask
+
+  // Row-hit runs from interleaved requesters, one block of BLOCK_LINES requests at a time. The n-th request
+  // comes from requester n mod count, so each requester's slots are count apart.
+  task automatic block_phase(int count, bit paced, int length, int warm_up, output real gbps);
+    requester_list.delete();
+    for (int requester = 0; requester < count; requester++)
+      requester_list.push_back(6'(requester));
+    requester_turn = 0;
+    request_round_robin = 1'b1;
+    request_stall_percent = 0;
+    request_auto = 1'b1;
+    bypass_percent = 0;
+    release_mode = RELEASE_HIGH;
+    request_credit = 0;
+    channel_paced = paced;
+    controller_mode = CONTROLLER_BLOCKS;
+    window_flush = 1'b1;
+    if (paced)
+      workload_phase($sformatf("%0d requesters at the channel's rate", count), length, warm_up, gbps);
+    else
+      workload_phase($sformatf("%0d requesters fully loaded", count), length, warm_up, gbps);
   endtask
 
   // TESTS
   task automatic test_workload();
     real row_hit_gbps;
     real mixed_gbps;
+    real block_gbps;
+    real lowest_gbps;
     longint steady_start;
     bit [5:0] mixed_list [$];
+    int block_counts [$];
     power_up(1'b0);
     traffic_requesters(12, 1'b1);
     mixed_list = requester_list;
@@ -1664,10 +1791,33 @@ module kiviuq_rob_tb;
     workload_phase("mixed streams", 3000, 800, mixed_gbps);
     $display("FIGURE steady_start_ns %0d", longint'(real'(steady_start) * period_ns));
     $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
-    $display("FIGURE release_gbps %0.2f", row_hit_gbps < mixed_gbps ? row_hit_gbps : mixed_gbps);
+    lowest_gbps = row_hit_gbps < mixed_gbps ? row_hit_gbps : mixed_gbps;
     if (row_hit_gbps < MIN_RELEASE_GBPS || mixed_gbps < MIN_RELEASE_GBPS)
       fail($sformatf("release rate %0.2f GB/s (row-hit runs) and %0.2f GB/s (mixed), the specification asks %0.1f",
                      row_hit_gbps, mixed_gbps, MIN_RELEASE_GBPS));
+
+    // row-hit blocks from 3, 5 and 6 requesters, and from 12 where there are 12 streams
+    block_counts = '{3, 5, 6};
+    if (num_streams >= 12)
+      block_counts.push_back(12);
+    map_requesters_in_order(block_counts[block_counts.size() - 1]);
+    foreach (block_counts[position]) begin
+      block_phase(block_counts[position], 1'b0, LOADED_CYCLES, BLOCK_WARM_UP, block_gbps);
+      if (block_gbps < MIN_RELEASE_GBPS)
+        fail($sformatf("release rate %0.2f GB/s with row-hit blocks from %0d requesters, the specification asks %0.1f",
+                       block_gbps, block_counts[position], MIN_RELEASE_GBPS));
+      if (block_gbps < lowest_gbps)
+        lowest_gbps = block_gbps;
+    end
+
+    // the same blocks paced by the channel, each sector on a random port, each from an empty block
+    foreach (block_counts[position]) begin
+      stop_traffic();
+      wait_released(2000);
+      block_phase(block_counts[position], 1'b1, PACED_CYCLES, BLOCK_WARM_UP, block_gbps);
+    end
+    channel_paced = 1'b0;
+    $display("FIGURE release_gbps %0.2f", lowest_gbps);
 
     stop_traffic();
     wait_released(2000);
@@ -2117,6 +2267,8 @@ module kiviuq_rob_tb;
     bit [31:0] value;
     bit [31:0] map7;
     bit [11:0] status;
+    int reset_cycles [$];
+    longint taken_cycle;
     power_up(1'b0);
     map7 = 32'h0123_4501;
     map_write(7, map7);
@@ -2181,9 +2333,13 @@ module kiviuq_rob_tb;
     traffic_requesters(10, 1'b0);
     wait_request_ready(700);
 
-    // rst_n stops a running memory BIST run
+    // starts given during rst_n from an idle TAP
     stop_traffic();
     wait_released(2000);
+    reset_cycles = '{7, 8, 12, 20, 40};
+    starts_in_reset("idle TAP", 1'b1, reset_cycles);
+
+    // rst_n stops a running memory BIST run
     hold_allowed = 1'b1;
     mbist_start();
     wait_cycles(300);
@@ -2195,6 +2351,15 @@ module kiviuq_rob_tb;
     mbist_status(status);
     if (status[2:0] != 3'b000)
       fail($sformatf("MBIST_STATUS 0x%03h after rst_n stopped a run, expected running, done and pass 0", status));
+    wait_request_ready(700);
+
+    // the next start runs, and rst_n stops it again
+    hold_allowed = 1'b1;
+    mbist_start();
+    mbist_taken("start after rst_n stopped a run", taken_cycle);
+    rst_assert(0.5);
+    wait_cycles(10);
+    rst_release(0.5);
     wait_request_ready(700);
     request_auto = 1'b1;
     wait_cycles(400);
@@ -2387,6 +2552,81 @@ module kiviuq_rob_tb;
     counters_expect("after scan_mode");
   endtask
 
+  // All four handshake outputs low within RUN_START_LIMIT cycles: the run owns the macros.
+  task automatic mbist_taken(input string what, output longint taken_cycle);
+    int waited;
+    waited = 0;
+    while ((req_ready || ret0_ready || ret1_ready || rel_valid) && waited < RUN_START_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken_cycle = cycle;
+    if (waited >= RUN_START_LIMIT)
+      fail($sformatf("%s: no memory BIST run took the ports within %0d cycles of the start", what, RUN_START_LIMIT));
+    else
+      core_lost();
+  endtask
+
+  function automatic bit [11:0] mbist_result();
+    return hdr_stuck ? {1'b1, 8'h00, 3'b100} : 12'b0000_0000_0101;
+  endfunction
+
+  // Reset asserted, MBIST_CONTROL updated with a 1, and rst_n released after the k-th clk edge that follows the
+  // falling tck edge in Update-DR. The start is lost, so the return ports rise as after any rst_n and stay up.
+  task automatic start_in_reset(int k);
+    bit [63:0] ignored;
+    int waited;
+    rst_assert(0.5);
+    wait_cycles(4);
+    tap_scan(1'b0, 5, 64'b11001, 64'b01000, ignored);
+    fork
+      begin
+        bit [63:0] unused;
+        tap_scan(1'b0, 1, 64'b0, 64'b0, unused);
+      end
+    join_none
+    @(negedge tck);
+    repeat (k - 1) @(posedge clk);
+    rst_release(0.5);
+    waited = 0;
+    while (!(ret0_ready && ret1_ready) && waited < 8) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(ret0_ready && ret1_ready)) begin
+      fail($sformatf("start given during rst_n, rst_n released %0d cycles after its Update-DR: return ports not up 8 cycles after the release",
+                     k));
+      return;
+    end
+    for (int edge_count = 0; edge_count < 2 * RUN_START_LIMIT; edge_count++) begin
+      @(posedge clk);
+      #(SAMPLE_LEAD);
+      if (!ret0_ready || !ret1_ready || req_ready) begin
+        fail($sformatf("start given during rst_n, rst_n released %0d cycles after its Update-DR: ports fell %0d cycles after the release as at a memory BIST run",
+                       k, waited + edge_count + 1));
+        break;
+      end
+    end
+  endtask
+
+  // Starts given during rst_n for each k, then MBIST_STATUS must read 0. From an idle TAP, each start follows
+  // a Test-Logic-Reset.
+  task automatic starts_in_reset(string what, bit from_idle, int cycles_list [$]);
+    bit [11:0] status;
+    tap_instruction(IR_MBIST_CONTROL);
+    foreach (cycles_list[position]) begin
+      if (from_idle && position > 0) begin
+        tap_reset_by_tms();
+        tap_instruction(IR_MBIST_CONTROL);
+      end
+      start_in_reset(cycles_list[position]);
+    end
+    mbist_status(status);
+    if (status != 0)
+      fail($sformatf("%s: MBIST_STATUS 0x%03h after starts given during rst_n, expected 0", what, status));
+    wait_request_ready(700);
+  endtask
+
   task automatic mbist_ports_back();
     int waited;
     waited = 0;
@@ -2402,6 +2642,7 @@ module kiviuq_rob_tb;
 
   task automatic test_reset_trst();
     bit [11:0] status;
+    longint taken_cycle;
     power_up(1'b1);
     tap_release_and_read("power-up");
     traffic_requesters(10, 1'b0);
@@ -2479,6 +2720,22 @@ module kiviuq_rob_tb;
     stop_traffic();
     wait_released(3000);
     counters_expect("after the trst_n trials");
+
+    // the next start runs, and trst_n stops it again
+    hold_allowed = 1'b1;
+    mbist_start();
+    mbist_taken("start after Test-Logic-Reset stopped a run", taken_cycle);
+    mbist_status(status);
+    if (status != 12'h002)
+      fail($sformatf("MBIST_STATUS 0x%03h during a run started after Test-Logic-Reset stopped one, expected 0x002", status));
+    @(posedge tck);
+    #(4.0);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (4) @(posedge tck);
+    release_trst_plain();
+    mbist_ports_back();
+    wait_request_ready(800);
   endtask
 
   // REGISTER AND PROTOCOL ERROR TESTS
@@ -2835,6 +3092,10 @@ module kiviuq_rob_tb;
     int sent;
     longint hold_start;
     bit [3:0] codes [4];
+    int run_length;
+    int second_offset;
+    int waited;
+    int reset_cycles [$];
     power_up(1'b1);
     tap_release_and_read("power-up");
     tap_read_idcode("IDCODE instruction");
@@ -2986,6 +3247,52 @@ module kiviuq_rob_tb;
     counters_expect("after the memory BIST run");
     if (allocations > 32)
       fail("tap run used more than 32 allocations, txn bit 5 may meet the stuck header bit");
+
+    // a start after a completed run runs, and a second start during that run changes nothing
+    run_length = ports_rise_cycle - hold_start;
+    hold_allowed = 1'b1;
+    mbist_start();
+    mbist_taken("start after a completed run", hold_start);
+    second_offset = random_range(300, 1700);
+    wait_cycles(second_offset);
+    fork
+      begin
+        tap_data(1, 32'h1, value);
+        if (value[0] != 1'b1)
+          fail($sformatf("MBIST_CONTROL captured %0d during a run, expected running 1", value[0]));
+        mbist_status(status);
+        if (status != 12'h002)
+          fail($sformatf("MBIST_STATUS 0x%03h after a start during a run, expected 0x002", status));
+      end
+      begin
+        while (!(ret0_ready || ret1_ready) && cycle < hold_start + MBIST_CYCLES)
+          @(posedge clk);
+        if (cycle - hold_start < run_length - 4 || cycle - hold_start > run_length + 4)
+          fail($sformatf("with a second start scanned in from cycle %0d of the run, the ports came back after %0d cycles, a run lasts %0d",
+                         second_offset, cycle - hold_start, run_length));
+        waited = 0;
+        while (!req_ready && waited < DRAIN_LATEST) begin
+          @(posedge clk);
+          #(SAMPLE_LEAD);
+          waited++;
+          if (!ret0_ready || !ret1_ready) begin
+            fail($sformatf("return ports fell again %0d cycles after the run ended, before req_ready rose", waited));
+            hold_allowed = 1'b1;
+            break;
+          end
+        end
+      end
+    join
+    mbist_ports_back();
+    mbist_status(status);
+    if (status != mbist_result())
+      fail($sformatf("MBIST_STATUS 0x%03h at the end of a run given a second start, expected 0x%03h", status,
+                     mbist_result()));
+    wait_request_ready(800);
+
+    // starts given during rst_n over the completed run's standing request
+    reset_cycles = '{7, 9, 12, 17, 25, 34, 50, 70, 90};
+    starts_in_reset("after a completed run", 1'b0, reset_cycles);
   endtask
 
   // MAIN
@@ -2996,7 +3303,7 @@ module kiviuq_rob_tb;
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(random64());
     case (test_name)
-      "workload": watchdog_cycles = 12000;
+      "workload": watchdog_cycles = 40000;
       "order": watchdog_cycles = 60000;
       "tap": watchdog_cycles = 30000;
       default: watchdog_cycles = 20000;
