@@ -103,8 +103,8 @@ Second review
    * - S2
      - With the bank taken from ``slot[1:0]``, the scheduler's row-hit runs from interleaved requesters return slots four apart, so a whole run lands in one bank and the writes queue behind each other and behind the reads. The release rate falls below 51.2 GB/s.
      - serious
-     - The bank is the XOR of the slot's four 2-bit fields, which spreads every stride from 1 to 64 over all four banks.
-     - ``test=workload`` with interleaved row-hit runs (``release_gbps``, the lower of the row-hit and mixed phases). Passes at 52.39 GB/s.
+     - The bank is ``slot[1:0]`` XORed with a table offset for ``slot[5:2]`` and with ``slot[6]``, so that no four slots in a row at any stride from 1 to 16 share a bank. The first fix, an XOR of the four 2-bit fields, put slots 0, 5, 10, 15 and 20 in one bank, and row-hit runs from 5 interleaved requesters released 48.4 GB/s.
+     - ``test=workload``: interleaved row-hit runs, mixed streams, and row-hit blocks from 3, 5 and 6 requesters fully loaded and at the channel's rate (``release_gbps``, the lowest fully loaded phase), and ``make streams-workload-sim`` with 12 requesters at 12 streams. Passes at 52.07 GB/s, the lowest being the mixed phase, and every fully loaded row-hit phase at 54.10 GB/s or more. Open: at the channel's rate with sectors on random ports, 5 and 6 requesters are near the limit of the backlog check. The bench's seed passes, and seeds 2 and 3 grew the backlog by 23.6 to 63.6 lines.
    * - S3
      - Macro read data is blocked in scan mode, so the bank multiplexer, the header half select and the output queue's inputs are neither controllable nor observable by scan, and the macros' read ports are covered by memory BIST only.
      - serious

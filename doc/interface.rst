@@ -333,10 +333,10 @@ Storage and bank hash
 
 The line data is held in four banks, each of two single-port macros of 64 words by 256 bits. Half 0 holds sector 0 and half 1 holds sector 1. A slot's bank and word are
 
-* bank = ``slot[1:0] ^ slot[3:2] ^ slot[5:4] ^ slot[7:6]``,
+* bank = ``slot[1:0] ^ offset[slot[5:2]] ^ {0, slot[6]}``, with ``offset`` = 3, 2, 3, 1, 1, 1, 2, 0, 2, 0, 1, 0, 1, 1, 3, 3 for ``slot[5:2]`` = 0 to 15,
 * word = ``slot[7:2]``.
 
-Every slot has its own (bank, word). Allocation order spreads consecutive slots over all four banks, and so does any stride from 1 to 64. The hash matters to a testbench only for building bank conflicts on purpose.
+Every slot has its own (bank, word). Each aligned group of four slots covers all four banks, so allocation order spreads consecutive slots over all of them. For any stride from 1 to 16, no four slots in a row at that stride share a bank, although two or three may. The hash matters to a testbench only for building bank conflicts on purpose.
 
 Ordering
 --------
@@ -394,7 +394,7 @@ The register port is a four-phase handshake on ``cfg_clk``.
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``.
 
-The host may raise ``reg_req`` again only once ``reg_ack`` is low. With ``rst_n`` and ``cfg_rst_n`` released, ``reg_ack`` rises within 10 ``cfg_clk`` cycles of ``reg_req`` rising and falls within 10 cycles of ``reg_req`` falling. ``reg_rdata`` carries no meaning after a write.
+The host may raise ``reg_req`` again only once ``reg_ack`` is low. With ``rst_n`` and ``cfg_rst_n`` released, ``reg_ack`` rises within 10 ``cfg_clk`` cycles of ``reg_req`` rising and falls within 10 cycles of ``reg_req`` falling. For an access raised during a reset, or in flight when one is asserted, ``reg_ack`` rises within 13 ``cfg_clk`` cycles of the later of the release and ``reg_req`` rising, and falls within 13 of the later of the release and ``reg_req`` falling. ``reg_rdata`` carries no meaning after a write.
 
 Every register lives in the ``clk`` domain and is reset by ``rst_n`` only. A write has taken effect in the ``clk`` domain before ``reg_ack`` rises.
 
@@ -459,7 +459,7 @@ The field behaviour is as follows.
 * The ``STATUS`` error bits are set by the events of `Protocol errors`_ and stay set until a write with a 1 in that bit. A write with 0 leaves a bit as it is. When an event and a clearing write meet in one cycle, the bit stays set.
 * ``STATUS.occupancy`` is the number of slots in use (0 to 256) when the register is read. It is 0 while a memory BIST run owns the macros.
 * A ``STREAM_MAP`` write writes every field whose value is below ``NUM_STREAMS``. A field with a value of ``NUM_STREAMS`` or above keeps its old value, and ``STATUS.map_refused`` is set. A read returns the fields as held.
-* The counters are 32 bits, count every event (two in one cycle when both return ports drop a sector) and wrap. A counter read returns its value at some ``clk`` edge during the access, so an increment in the same cycle may or may not be included.
+* The counters are 32 bits, count every event (two in one cycle when both return ports drop a sector) and wrap. A counter read returns its value at some ``clk`` edge during the access, so an increment in the same cycle may or may not be included. An event is counted, and its ``STATUS`` bit set, by the third ``clk`` edge after its transfer.
 
 Test access port
 ----------------
@@ -468,7 +468,7 @@ The TAP follows IEEE 1149.1. Its controller has the standard sixteen states and 
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset. It must be released on a falling ``tck`` edge, and the controller honours ``tms`` at the very next rising edge. Test-Logic-Reset is also reached with five rising edges with ``tms`` high. The TAP is not reset by ``rst_n`` or ``cfg_rst_n``.
 
-The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-IR loads 0001 (bits [1:0] are 01 as the standard requires), and a new instruction takes effect in Update-IR. ``tdo`` is 0 after ``trst_n`` and carries meaning only in Shift-IR and Shift-DR.
+The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-IR loads 0001 (bits [1:0] are 01 as the standard requires), and a new instruction takes effect at the falling ``tck`` edge in Update-IR. ``tdo`` is 0 while ``trst_n`` is asserted and, from the falling ``tck`` edge, in every state other than Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +493,7 @@ The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-I
      - ``MBIST_CONTROL``
      - 1
      - running (bit 1 of ``MBIST_STATUS``)
-     - a 1 starts a memory BIST run, a 0 does nothing
+     - a 1 starts a memory BIST run unless this scan captured running 1, a 0 does nothing
    * - 1001
      - ``MBIST_STATUS``
      - 12
@@ -521,10 +521,10 @@ The instruction register is 4 bits. Test-Logic-Reset loads ``IDCODE``, Capture-I
      - done is 1 and no fail bit is set
    * - 1
      - running
-     - a run was started through ``MBIST_CONTROL`` and its done has not been seen yet, cleared in Test-Logic-Reset
+     - a run is in progress: set when it starts, cleared when it completes or when Test-Logic-Reset or ``rst_n`` stops it
    * - 2
      - done
-     - the last run completed, cleared when a run starts and by ``rst_n``
+     - the last run completed, cleared when a run starts and by ``rst_n``. Test-Logic-Reset leaves it
    * - 3 to 10
      - fail[0] to fail[7]
      - data macro bank * 2 + half failed (bit 3 is bank 0 half 0, bit 10 is bank 3 half 1)
@@ -541,7 +541,9 @@ One March C- controller in the ``clk`` domain tests all nine macros in parallel,
 
 From the start until done, the run owns the macros. The allocation, ordering, return and release logic are held in their ``rst_n`` state for the whole run, so every line outstanding when the run starts is lost and ``req_ready``, ``ret0_ready``, ``ret1_ready`` and ``rel_valid`` are low. When the run ends, the ports come back exactly as after ``rst_n``, including the drain window. The register port, the registers, the counters and the stream map are not reset by a run, and ``STATUS.occupancy`` reads 0 afterwards.
 
-A start while a run is in progress is ignored. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, stops a running run, after which running, done and pass read 0. ``rst_n`` also stops a running run, and a start given while ``rst_n`` is asserted is lost. In both cases done reads 0 and running stays 1, and the TAP must be reset with ``trst_n`` before the next run. Neither reset ever starts a run.
+The run request changes at the falling ``tck`` edge in Update-DR, and the run takes the ports at the third ``clk`` edge after it (2 to 4 ``clk`` cycles, with the synchronizer). A sector transferred in the cycle in which a run takes the ports is lost with the lines and not counted.
+
+A start while a run is in progress is ignored: the ``MBIST_CONTROL`` scan captures running, and its update starts nothing when that was 1. Test-Logic-Reset, reached through ``trst_n`` or through ``tms``, stops a running run, after which running, done and pass read 0. ``rst_n`` also stops a running run, and a start given while ``rst_n`` is asserted is lost. In both cases ``MBIST_STATUS`` then reads 0x000, and the next start runs. Neither reset ever starts a run. Around the release of ``rst_n`` the two synchronizers leave a window: a start whose Update-DR comes 2 or more ``clk`` cycles before the release is lost, one that comes more than 1 cycle after it runs, and one in between may do either.
 
 For the failing case, the testbench's header macro model takes the plusarg ``+hdr_stuck_bit=N`` (N from 0 to 63). With it, bit N of the macro's read data is held at 0 on every read, and a run must end with done 1, pass 0 and only fail[8] set. Without the plusarg the model has no fault. The plusarg corrupts functional header reads too, so a run using it checks only the TAP and memory BIST.
 
@@ -578,7 +580,7 @@ Register accesses meet the resets as follows.
 
 * An access whose ``reg_ack`` has risen before ``rst_n`` is asserted completes normally. A read returns the value read before the reset. ``reg_ack`` falls after ``reg_req`` falls, which may wait for the end of ``rst_n``.
 * An access that reaches the ``clk`` side while ``rst_n`` is asserted waits for the end of ``rst_n``. A write then lands on top of the reset values and a read returns a value after reset. A read acknowledged during or after the reset returns either the value before the reset or the value after it, never a mixture.
-* An access in flight when ``cfg_rst_n`` is asserted is abandoned. A write may or may not have taken effect, and the host reads the register back to know. The block finishes the ``clk`` side's half before it takes the next access.
+* An access in flight when ``cfg_rst_n`` is asserted is abandoned. A write may or may not have taken effect as a whole, and the host reads the register back to know. The block finishes the ``clk`` side's half before it takes the next access.
 * An access whose ``reg_req`` is raised while ``cfg_rst_n`` is asserted, or in the first cycle after it ends, is served once the ``cfg_clk`` side leaves reset.
 
 The first access after each reset ends is served normally.
@@ -592,7 +594,7 @@ Drain window
 
 After the internal reset of ``rst_n`` ends, and after every memory BIST run, ``req_ready`` stays low for a drain window of ``DRAIN_CYCLES`` = 512 ``clk`` cycles. This is longer than the HBM controller's longest return latency, so sectors of requests from before the reset arrive in the window and find every slot free. They are dropped and counted in ``COUNT_FREE_SLOT`` and can never fill a slot that has been taken again. ``ret0_ready`` and ``ret1_ready`` are high during the window.
 
-Counted in rising ``clk`` edges from the release of ``rst_n``, ``req_ready`` rises no earlier than edge 512 and no later than edge 520 when ``req_valid`` is waiting.
+Counted in rising ``clk`` edges from the release of ``rst_n``, ``req_ready`` rises no earlier than edge 512 and no later than edge 520. After ``rst_n`` and after a memory BIST run alike, ``req_ready`` rises 511 ``clk`` cycles after ``ret0_ready`` and ``ret1_ready``.
 
 Where requests meet
 -------------------
@@ -620,7 +622,7 @@ The table gives the outcome wherever two requests meet on one slot, macro, word 
    * - sector transferred in the cycle of its line's grant
      - Both of its sectors are already in, so it is dropped as a duplicate.
    * - stream-map or ``bypass_enable`` write while traffic is in flight
-     - Requests transferred before ``reg_req`` rises use the old value and requests transferred after ``reg_ack`` rises use the new one. A request in between uses one of the two, and once one request has used the new value every later one does. Lines already allocated keep their stream and bypass flag.
+     - Requests transferred before ``reg_req`` rises use the old value and requests transferred after ``reg_ack`` rises use the new one. A request in between uses one of the two, and once one request has used the new value every later one does. A write changes all of its fields at one ``clk`` edge. Lines already allocated keep their stream and bypass flag.
    * - error event and clearing write to its ``STATUS`` bit in one cycle
      - The bit stays set.
    * - counter increment and counter read in one cycle
@@ -628,7 +630,7 @@ The table gives the outcome wherever two requests meet on one slot, macro, word 
    * - memory BIST start with lines outstanding
      - The lines are lost as under ``rst_n``, and the drain window follows the run.
    * - memory BIST start during a run, or during ``rst_n``
-     - Ignored.
+     - Ignored, within the window around the ``rst_n`` release given in `Memory BIST`_.
 
 Protocol errors
 ---------------

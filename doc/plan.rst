@@ -36,7 +36,7 @@ Each unit is one module in one file. Macros, clock gates and synchronizers sit b
 Memories
 --------
 
-Line data is held in four banks, each of two ``fakeram7_64x256`` single-port macros. Half 0 holds sector 0 and half 1 holds sector 1, so the 8 macros of 64 words hold 256 lines. A slot's bank is the XOR of its four 2-bit fields and its word is ``slot[7:2]``. The XOR hash was chosen because the scheduler returns row-hit runs from interleaved requesters, whose slots are evenly spaced. With the bank taken from ``slot[1:0]`` a run with a spacing of four would land entirely in one bank, while the hash spreads every spacing from 1 to 64 over all four banks.
+Line data is held in four banks, each of two ``fakeram7_64x256`` single-port macros. Half 0 holds sector 0 and half 1 holds sector 1, so the 8 macros of 64 words hold 256 lines. A slot's word is ``slot[7:2]``, and its bank is ``slot[1:0]`` XORed with an offset that a 16-entry table gives for ``slot[5:2]`` and with ``slot[6]`` (the table is in the port and register specification). The scheduler returns row-hit runs from interleaved requesters, whose slots are evenly spaced, and a line's release read takes both macros of its bank. When several lines of a run in a row share a bank, each read blocks the next lines' writes, the staging fills and the return ports stall. With the bank taken from ``slot[1:0]`` a run with a spacing of four lands entirely in one bank. An XOR of the four 2-bit fields spreads spacings that are powers of two but puts slots 0, 5, 10, 15 and 20 in one bank, and five interleaved requesters then released 48.4 GB/s. No mapping to four banks keeps every pair of slots at spacings 1 to 12 apart, since any 13 consecutive slots hold at least 15 pairs that share a bank. The table was chosen instead so that no four slots in a row at any spacing from 1 to 16 share a bank, which the staging entries absorb.
 
 The headers live in one ``fakeregfile_128x64`` macro (one read and one write port), two slots per word. The word is ``slot[7:1]`` and ``wmask`` selects the half. No macro is shrunk.
 
@@ -135,10 +135,10 @@ During a memory BIST run the logic reset of the allocation, ordering, return and
      - ``tck``
      - ``clk``
      - ``rob_sync``
-   * - memory BIST done
+   * - memory BIST done and active
      - ``clk``
      - ``tck``
-     - ``rob_sync``
+     - ``rob_sync``, one bit changing at a time
    * - memory BIST fail bits
      - ``clk``
      - ``tck``

@@ -41,7 +41,7 @@ macro_fail 7 "bank 3 half 1" fakeram7_64x256
 macro_fail 8 "header" fakeregfile_128x64
 
 # STATUS CODES
-status_code 0x000 idle "no run since Test-Logic-Reset"
+status_code 0x000 idle "no run in progress and no result held"
 status_code 0x002 running "run in progress"
 status_code 0x005 pass "run done, every macro passed"
 status_code 0x004 fail "run done, fail bits set; the code is 0x004 plus the fail bits shifted left by 3"
