@@ -2804,6 +2804,17 @@ module kiviuq_rob_tb;
     end
     for (int index = 0; index < 8; index++)
       register_expect(ADDRESS_STREAM_MAP + 8'(4 * index), map_value(index), "STREAM_MAP pattern");
+
+    // A field left at 0 by the first pattern gets 1 here, so every field is seen to take a written value
+    for (int index = 0; index < 8; index++) begin
+      pattern = '0;
+      for (int field = 0; field < 8; field++)
+        pattern[4 * field +: 4] = 4'((index + 3 * field + 1) % num_streams);
+      register_write(ADDRESS_STREAM_MAP + 8'(4 * index), pattern);
+      map_apply(index, pattern);
+    end
+    for (int index = 0; index < 8; index++)
+      register_expect(ADDRESS_STREAM_MAP + 8'(4 * index), map_value(index), "STREAM_MAP second pattern");
     register_expect(ADDRESS_STATUS, 0, "STATUS after valid map writes");
     pattern = map_value(2);
     pattern[3:0] = 4'(num_streams);
