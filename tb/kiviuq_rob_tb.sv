@@ -2336,7 +2336,7 @@ module kiviuq_rob_tb;
     // starts given during rst_n from an idle TAP
     stop_traffic();
     wait_released(2000);
-    reset_cycles = '{7, 8, 12, 20, 40};
+    reset_cycles = '{2, 3, 8, 20, 40};
     starts_in_reset("idle TAP", 1'b1, reset_cycles);
 
     // rst_n stops a running memory BIST run
@@ -3302,7 +3302,7 @@ module kiviuq_rob_tb;
     wait_request_ready(800);
 
     // starts given during rst_n over the completed run's standing request
-    reset_cycles = '{7, 9, 12, 17, 25, 34, 50, 70, 90};
+    reset_cycles = '{2, 3, 9, 17, 25, 34, 50, 70, 90};
     starts_in_reset("after a completed run", 1'b0, reset_cycles);
   endtask
 
