@@ -243,7 +243,7 @@ for {set round 0} {$round < 3} {incr round} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
     if {[llength $pin] != 1} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     dict set keep_fast [$inst getName] 1
     set faster [faster_master [$inst getMaster]]
     if {$faster eq ""} continue
