@@ -193,8 +193,10 @@ cells moved by its ECO against 608 here.
      - 14.87%
      - 15.83%
 
-Not run: ``make handoff`` on this database, the idle power check (still running at the landing), and a
-fresh-clone ``make signoff``.
+Idle standard-cell power is 10.19% of the workload's (318,307 pins annotated, 1,215 not; release 1.0 9.34%).
+Every own check passed except ``make clock-skew``.
+
+Not run: ``make handoff`` on this database, and a fresh-clone ``make signoff``.
 
 Next
 ----

@@ -57,7 +57,7 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 | slew at every pin | at most 0.32 ns | met: worst 0.315 ns at SS (`place20163/A`), 0.305 ns at FF; clock slew passes (sign-off's clocks) | `make signoff`, `runs/release-1.0.rst` |
 | SLVT share of cells | at most 32% | repair pass: 15.83% of 85,121 standard cells; release 1.0: 14.87% | `make slvt-share`, `runs/repair-pass.rst` |
 | skew within `clk`, also in shift | at most 80 ps | repair pass: 95.9 ps at SS in func and shift (registers 292.9 to 388.9 ps, macros 352.7 to 364.6 ps), over the limit; 70.4 ps at FF; release 1.0: 72.0 ps | `make clock-skew`, `runs/repair-pass.rst` |
-| idle standard-cell power | at most 15% of full load | 9.34% (TT; 316,904 pins annotated, 1,218 not) | `make idle-power` in `make signoff`, `runs/release-1.0.rst` |
+| idle standard-cell power | at most 15% of full load | repair pass: 10.19% (TT; 318,307 pins annotated, 1,215 not); release 1.0: 9.34% | `make idle-power`, `runs/repair-pass.rst` |
 | static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); power 59.06 mW at TT on the sustained workload (sign-off's power) | `make signoff`, `runs/release-1.0.rst` |
 | scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/release-1.0.rst` |
 | memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/release-1.0.rst` |
