@@ -196,6 +196,9 @@ cells moved by its ECO against 608 here.
 Idle standard-cell power is 10.19% of the workload's (318,307 pins annotated, 1,215 not; release 1.0 9.34%).
 Every own check passed except ``make clock-skew``.
 
+The early sign-off on the globally placed database (``make early``, as CI runs it) passed sdc (54 items),
+constrained (40) and exceptions (3) with the new mbist and shift SDCs.
+
 Not run: ``make handoff`` on this database, and a fresh-clone ``make signoff``.
 
 Next
