@@ -40,26 +40,18 @@ global_route -start_incremental
 read_sdc constraints/func.sdc
 
 # FLAVOURS
-proc faster_master {master} {
-  set name [$master getName]
-  foreach {from to} {_R _L _L _SL} {
-    if {[string match *_ASAP7_75t$from $name]} {
-      set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-      if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth]} {
-        return $faster
-      }
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] flavours.tcl]
 
-# LATE CLOCK BRANCH
-# The tree builder balanced the gated MBIST branch on estimated wires with three delay buffers ahead of its
-# clock gate. On the extracted wires that branch arrives last, 7 ps beyond the skew limit from the earliest
-# register (runs/closure-pass.rst). Every tree cell whose sinks all arrive beyond the window from the earliest
-# sink moves to a faster flavour, which keeps its wires. Arrivals are the late ones at SS, so the window is the
-# skew limit of 80 ps less a 12 ps margin, with the 5% derate on it.
+# CLOCK BRANCHES OUTSIDE THE WINDOW
+# The tree builder balances on estimated wires, and on the extracted wires its branches spread wider than the
+# skew limit. In the closure pass the gated MBIST branch arrived last, 7 ps beyond the limit from the earliest
+# register (runs/closure-pass.rst). In the repair pass the spread was 313.1 to 437.9 ps, with the MBIST branch
+# now the earliest by 25 ps, 29 sinks below the rest; moving only the late branches faster left 95.9 ps of skew
+# (runs/repair-pass.rst). Tree cells keep their wires when they change flavour, so both ends are drawn in:
+# first every tree cell whose sinks all arrive beyond the window from the earliest sink moves to a faster
+# flavour, then every tree cell whose sinks all arrive before the window that ends at the latest sink moves to
+# a slower one. Arrivals are the late ones at SS, so the window is the skew limit of 80 ps less a 12 ps margin,
+# with the 5% derate on it.
 set clock_window_ps [expr {1.05 * 68.0}]
 proc clock_driver {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -84,23 +76,19 @@ proc clock_sink_arrivals {} {
   }
   return $arrivals
 }
-set clock_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set arrivals [clock_sink_arrivals]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set bound [expr {$earliest + $clock_window_ps}]
-  puts [format "clock round %d: %d sinks, late arrival %.1f to %.1f ps, bound %.1f ps" $round [dict size $arrivals] $earliest $latest $bound]
-  set earliest_below [dict create]
+# The earliest and the latest sink below each tree cell, as {earliest latest} by cell name.
+proc clock_cell_spans {arrivals} {
+  set spans [dict create]
   dict for {name arrival} $arrivals {
     set pin [get_pins $name]
     while {[set driver [clock_driver $pin]] ne ""} {
       set cell [get_cells -of_objects $driver]
       set cell_name [get_full_name $cell]
-      if {[dict exists $earliest_below $cell_name]} {
-        dict set earliest_below $cell_name [expr {min($arrival, [dict get $earliest_below $cell_name])}]
+      if {[dict exists $spans $cell_name]} {
+        lassign [dict get $spans $cell_name] earliest latest
+        dict set spans $cell_name [list [expr {min($arrival, $earliest)}] [expr {max($arrival, $latest)}]]
       } else {
-        dict set earliest_below $cell_name $arrival
+        dict set spans $cell_name [list $arrival $arrival]
       }
       set pin [get_pins -quiet -of_objects $cell -filter "direction==input && is_clock"]
       if {[llength $pin] != 1} {
@@ -109,13 +97,22 @@ for {set round 0} {$round < 3} {incr round} {
       if {[llength $pin] != 1} break
     }
   }
+  return $spans
+}
+set clock_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [clock_sink_arrivals]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set bound [expr {$earliest + $clock_window_ps}]
+  puts [format "clock round %d: %d sinks, late arrival %.1f to %.1f ps, bound %.1f ps" $round [dict size $arrivals] $earliest $latest $bound]
   set round_swaps 0
-  dict for {cell_name arrival} $earliest_below {
-    if {$arrival <= $bound} continue
+  dict for {cell_name span} [clock_cell_spans $arrivals] {
+    if {[lindex $span 0] <= $bound} continue
     set inst [$block findInst $cell_name]
     set faster [faster_master [$inst getMaster]]
     if {$faster eq ""} continue
-    puts "  [$inst getName] [[$inst getMaster] getName] -> [$faster getName], its earliest sink at [format %.1f $arrival] ps"
+    puts "  [$inst getName] [[$inst getMaster] getName] -> [$faster getName], its earliest sink at [format %.1f [lindex $span 0]] ps"
     $inst swapMaster $faster
     incr round_swaps
   }
@@ -123,19 +120,126 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$round_swaps} break
 }
 puts "clock tree cells moved to a faster flavour: $clock_swaps"
+set clock_slowed 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [clock_sink_arrivals]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set bound [expr {$latest - $clock_window_ps}]
+  puts [format "early clock round %d: %d sinks, late arrival %.1f to %.1f ps, bound %.1f ps" $round [dict size $arrivals] $earliest $latest $bound]
+  set round_swaps 0
+  dict for {cell_name span} [clock_cell_spans $arrivals] {
+    if {[lindex $span 1] >= $bound} continue
+    set inst [$block findInst $cell_name]
+    set slower [slower_master [$inst getMaster]]
+    if {$slower eq ""} continue
+    puts "  [$inst getName] [[$inst getMaster] getName] -> [$slower getName], its latest sink at [format %.1f [lindex $span 1]] ps"
+    $inst swapMaster $slower
+    incr round_swaps
+  }
+  incr clock_slowed $round_swaps
+  if {!$round_swaps} break
+}
+set arrivals [clock_sink_arrivals]
+puts [format "clock tree cells moved to a slower flavour: %d; late arrival %.1f to %.1f ps" $clock_slowed \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# MACRO CLOCKS
+# Each data macro hangs on its own buffer from the nearest register leaf (flow/cts.tcl), and the macros came
+# out early against the registers that feed their write data: on the repair pass's final database the worst
+# path, from returns.input_slot[8]_reg to a data macro's write data, was launched 394.8 ps after the edge and
+# captured at 342.2 ps (runs/repair-pass.rst). Each macro's buffer moves one flavour slower at a time while that
+# raises the worst setup slack over all the macro's pins, which counts the read paths that a later clock
+# shortens, and while the macro's clock stays inside a window from the earliest sink. The macros' clock pins are
+# nine single sinks whose arrival is read again after each swap, so their window keeps 6 ps of the skew limit
+# as margin where the tree steps keep 12 (the tree steps' window held two macros one flavour short, 8.2 ps
+# short of setup on their write data, with the skew at 69.5 ps). Pessimism removal is
+# off from here to the end of the setup steps, which makes each timing update about thirty times faster on
+# this block and overstates the misses by about 25 ps.
+set sta_crpr_enabled 0
+proc macro_setup_slack {macro} {
+  set worst ""
+  foreach pin [get_pins -of_objects $macro] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set macro_window_ps [expr {1.05 * 74.0}]
+set macro_slowed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "CLOCK"} continue
+    set clock_pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+    set driver [clock_driver $clock_pin]
+    if {$driver eq ""} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+    if {[llength $loads] != 1} continue
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set macro [get_cells -of_objects $clock_pin]
+    while {[set slower [slower_master [$buffer getMaster]]] ne ""} {
+      set earliest [tcl::mathfunc::min {*}[dict values [clock_sink_arrivals]]]
+      set before [macro_setup_slack $macro]
+      set master [$buffer getMaster]
+      $buffer swapMaster $slower
+      set after [macro_setup_slack $macro]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$after eq "" || $before eq "" || $after <= $before + 1.0 || $arrival > $earliest + $macro_window_ps} {
+        $buffer swapMaster $master
+        break
+      }
+      puts [format "  %s %s -> %s for %s: worst setup slack %.1f -> %.1f ps, clock at %.1f ps" [$buffer getName] \
+        [$master getName] [$slower getName] [$inst getName] $before $after $arrival]
+      incr macro_slowed
+    }
+  }
+}
+puts "macro clock buffers moved to a slower flavour: $macro_slowed"
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
 
+
+# FLAVOUR SWAPS ONLY
+# The resizer's threshold swap also takes a cell of another kind with the same outline: in a first run of this
+# stage it turned 218 BUFx2 into HB2xp67 and 150 BUFx3 into HB3xp67, which are hold delay cells, and func setup
+# fell from -118.1 to -471.0 ps. Every swap that changes the cell itself, not only its flavour, is undone
+# after each repair.
+proc cell_kind {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "" kind
+  return $kind
+}
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
+}
+proc undo_other_kinds {label masters} {
+  set undone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before [dict get $masters [$inst getName]]
+    if {[cell_kind $before] ne [cell_kind [$inst getMaster]]} {
+      $inst swapMaster $before
+      incr undone
+    }
+  }
+  puts "$label: $undone swaps to another kind of cell undone"
+}
+
 # FUNC SETUP BY THRESHOLD
-# Pessimism removal is switched off during the repair, which makes each timing update about thirty times
-# faster on this block and overstates the misses by about 25 ps, so the repair works with that margin.
-set sta_crpr_enabled 0
-read_sdc constraints/func.sdc
+# Pessimism removal is off (see MACRO CLOCKS), so the repair works with a margin of about 25 ps.
 report_worst_slack -max -digits 1
+set masters_repair [masters_now]
 repair_timing -setup -sequence vt_swap -skip_last_gasp -max_iterations 100
+undo_other_kinds "func setup" $masters_repair
 report_worst_slack -max -digits 1
 
 # MBIST SETUP BY THRESHOLD
@@ -147,8 +251,44 @@ report_worst_slack -max -digits 1
 read_sdc constraints/mbist.sdc
 unset_case_analysis [get_pins mbist.running_reg/QN]
 report_worst_slack -max -digits 1
+set masters_repair [masters_now]
 repair_timing -setup -sequence vt_swap -skip_last_gasp -max_iterations 100
+undo_other_kinds "mbist setup" $masters_repair
 report_worst_slack -max -digits 1
+
+# HOLD BUFFERS ON SETUP PATHS
+# The hold buffers of global routing sit at the data macros' write data pins, on the worst setup paths, in the
+# first flavour; the resizer never swaps them, since the hold cells are kept from its choice. Each one on a
+# func path below zero moves one flavour faster while its own hold slack stays above the hold margin.
+set hold_margin_ps 3.0
+# The paths are read before any swap, since a swap invalidates them.
+set hold_buffers [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      dict set hold_buffers [$inst getName] [list $inst [get_full_name $pin]]
+    }
+  }
+}
+set hold_buffer_swaps 0
+dict for {name pair} $hold_buffers {
+  lassign $pair inst pin_name
+  set master [$inst getMaster]
+  set faster [faster_master $master]
+  if {$faster eq ""} continue
+  $inst swapMaster $faster
+  set hold [get_property [get_pins $pin_name] slack_min]
+  if {$hold ne "INF" && $hold < $hold_margin_ps} {
+    $inst swapMaster $master
+  } else {
+    incr hold_buffer_swaps
+  }
+}
+puts "hold buffers on failing setup paths: [dict size $hold_buffers], moved to a faster flavour: $hold_buffer_swaps"
+
 
 # HOLD AFTER THE SWAPS
 # Faster flavours on a setup path also speed its shortest paths, and at FF the data macros' write data then
@@ -263,21 +403,7 @@ report_check_types -max_slew -violators
 # endpoint back, moved to the next slower flavour (SLVT to LVT to RVT), which keeps every wire. A swap stays
 # only while the setup slack through the cell remains above setup_margin_ps; pessimism removal is off, which
 # overstates both.
-set hold_margin_ps 3.0
 set setup_margin_ps 15.0
-proc slower_master {master} {
-  set name [$master getName]
-  foreach {from to} {_SL _L _L _R} {
-    if {[string match *_ASAP7_75t$from $name]} {
-      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-      if {$slower ne "NULL" && [$slower getWidth] == [$master getWidth]} {
-        return $slower
-      }
-      return ""
-    }
-  }
-  return ""
-}
 proc setup_slack_at {inst} {
   set worst ""
   foreach term [$inst getITerms] {
@@ -349,7 +475,6 @@ slow_for_hold mbist
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_check_types -max_slew -violators
-file delete $::keep_spef
 set sta_crpr_enabled 1
 
 # SWAP LIST
@@ -359,6 +484,10 @@ foreach inst [$block getInsts] {
   set before [dict get $masters_read [$inst getName]]
   set after [$inst getMaster]
   if {[$before getName] eq [$after getName]} continue
+  if {[cell_kind $before] ne [cell_kind $after]} {
+    puts "swap list: [$inst getName] would change from [$before getName] to [$after getName]"
+    exit 1
+  }
   puts $file "[$inst getName]\t[$before getName]\t[$after getName]"
   incr swapped
 }

@@ -130,14 +130,20 @@ $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_repair.odb FORCE
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
 
-# The ECO on the routed database swaps threshold flavours on the failing setup paths and cuts the grid's rails
-# back from the macros; it changes no routed wire. flow/eco.tcl chooses the swaps, flow/eco_apply.tcl makes
-# them on the routed database.
+# The ECO on the routed database swaps threshold flavours in the clock tree and on the failing setup and hold
+# paths, and cuts the grid's rails back from the macros; it changes no routed wire. flow/eco.tcl chooses the
+# swaps in func and mbist, flow/eco_scan_hold.tcl adds those for scan hold in shift and then capture, each mode
+# in a session of its own, and flow/eco_apply.tcl makes them on the routed database. The extracted wires are
+# kept between the sessions and removed at the end.
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_apply.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/eco.tcl flow/eco_scan_hold.tcl flow/flavours.tcl flow/eco_apply.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco_choose.log flow/eco.tcl || { rm -f $@; exit 1; }
+	for mode in shift capture; do \
+	  MODE=$$mode $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco_scan_hold_$$mode.log flow/eco_scan_hold.tcl || { rm -f $@; exit 1; }; \
+	done
+	rm -f $(FLOW_BUILD)/5_3_eco_rcx.spef
 	$(call run_stage,$(RUN_OPENROAD),flow/eco_apply.tcl)
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
