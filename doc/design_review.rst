@@ -134,4 +134,4 @@ Second review
      - Sign-off held ``scan_en`` at 1 in shift and at 0 in every other mode, so no ``SE`` pin was timed. Timed as data within the scan port budget (40% of the shift period, minimum input delay 0), the release 1.0 database missed hold on the ``SE`` pins of the 30 register port flops that the first ``scan_en`` buffer drives: -35.2 ps at SS and -18.0 ps at FF (``registers.held_addr[5]_reg``). Their ``cfg_clk`` arrives through the port delay chain at 420.6 ps, while ``scan_en`` leaves the port at the mean ``clk`` arrival (347.8 ps) and reaches them through one buffer. A change of ``scan_en`` at the edge could reach these flops before they sample the old value.
      - serious
      - The shift SDC leaves ``scan_en`` free, and the flow's scan hold repair takes every ``SE`` pin and clock gate test enable as an endpoint. On the repair pass it buffered 71 of 8,998 ``SE`` pins. The capture mode keeps ``scan_en`` at 0. ECO 1 did the same on release 1.0's database with a buffer and delay cells on four ``scan_en`` branches (``eco/scan_enable.tcl``, at commit 135c026).
-     - ``make eco1`` times every ``SE`` pin at SS and FF before the ECO (must fail) and after it (must pass). On a rebuild of the release database, and again in a fresh clone, it failed before (60 checks below 0 ps) and passed after (worst hold +56.2 ps at SS, +27.1 ps at FF). The ECO's sign-off passed ``slack`` (every mode with ``scan_en`` free in shift), ``routing`` and ``frozen`` in the fresh clone's run (``runs/eco1.rst``, ``runs/eco1-signoff.rst``). On the new layout, sign-off's ``slack`` in shift covers it (``runs/repair-pass.rst``).
+     - ``make eco1`` times every ``SE`` pin at SS and FF before the ECO (must fail) and after it (must pass). On a rebuild of the release database, and again in a fresh clone, it failed before (60 checks below 0 ps) and passed after (worst hold +56.2 ps at SS, +27.1 ps at FF). The ECO's sign-off passed ``slack`` (every mode with ``scan_en`` free in shift), ``routing`` and ``frozen`` in the fresh clone's run (``runs/eco1.rst``, ``runs/eco1-signoff.rst``). On the new layout, sign-off's ``slack`` in shift covers it: in the close pass hold is met in shift at SS, TT and FF, worst +3.6 ps (``runs/close-pass.rst``).

@@ -354,7 +354,7 @@ Timing repair
 
    Setup is repaired twice, never by new buffers: after global routing on its parasitics by sizing, threshold swaps and pin swaps, and in the ECO on the extracted routed wires by threshold swaps alone, which keep every cell's outline and pins and so every routed wire. The ECO repairs mbist as well as func, with the case analysis on the MBIST controller's running flop lifted, since with it the MBIST clock gate's enable is constant and OpenSTA times none of the MBIST registers. Scan flops (``SDFHx1`` to ``SDFHx4``) may be sized. Placement repairs only the worst 5% of the failing endpoints, because a full repair there ran for over half an hour.
 
-   The ECO uses the same swaps for the last clock and slew misses on the extracted wires. A clock tree cell whose sinks all arrive more than 68 ps after the earliest sink of ``clk`` moves to a faster flavour, which on the closure pass's routed database took the MBIST controller's branch (its clock gate, the delay buffer ahead of it and its five buffers) from 425.8 to below 410.8 ps and the skew from 87.0 to 72.0 ps. A driver whose net has a pin within 20 ps of the 320 ps slew limit at SS also moves one flavour faster a round, and the hold swaps leave it alone.
+   The ECO uses the same swaps for the clock tree, the macros' clocks and the last slew and hold misses on the extracted wires. A clock tree cell whose sinks all arrive more than 68 ps (with the 5% derate, 71.4 ps of late arrival) after the earliest sink of ``clk`` moves to a faster flavour, and then a tree cell whose sinks all arrive more than that before the latest sink moves to a slower one. On the close pass's routed database the first step moved 608 cells and the second the MBIST controller's branch (its clock gate's delay buffers and its buffers, 8 cells), and the late arrivals went from 313.1 to 437.9 ps to 345.6 to 413.2 ps (``runs/close-pass.rst``). Each data macro's clock buffer then moves to a slower flavour, one step at a time, while that raises the worst setup slack over all the macro's pins, read paths included, and the macro's clock stays within 74 ps of the earliest sink (77.7 ps of late arrival); the macros had come out early against the registers that feed their write data. Hold buffers on func paths that still miss setup after the threshold repair move one flavour faster while their own hold slack stays above 3 ps. The resizer's threshold swap also turns a cell into another kind of the same outline (a ``BUFx2`` into the hold cell ``HB2xp67``), which slowed the paths it meant to speed, so every such swap is undone after each repair and the swap list refuses any. A driver whose net has a pin within 20 ps of the 320 ps slew limit at SS also moves one flavour faster a round, and the hold swaps leave it alone. Scan hold in shift and capture is repaired in a session of its own for each mode (``flow/eco_scan_hold.tcl``), by slower flavours only on cells that drive nothing but scan inputs, so no functional path changes.
 
 Test
 ----

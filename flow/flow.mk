@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts hold grt grt-hold grt-repair route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts hold eco-swap-map grt grt-hold grt-repair route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -145,6 +145,11 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	done
 	rm -f $(FLOW_BUILD)/5_3_eco_rcx.spef
 	$(call run_stage,$(RUN_OPENROAD),flow/eco_apply.tcl)
+
+# A map of the ECO's swaps on the final database (runs/close-pass-swaps.png was made so).
+eco-swap-map: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/eco_swap_map.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5_3_eco_swaps.tsv \
+	  $(FLOW_HOME)/platforms/asap7/lef $(FLOW_BUILD)/6_final_swaps.png
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 grt-hold: $(FLOW_BUILD)/5_1_hold.odb
