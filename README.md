@@ -5,28 +5,37 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/repair-pass-final.png)
+![Final database](runs/close-pass-final.png)
 
-The picture is the final database of the repair pass (`runs/repair-pass.rst`), the first layout of the mended RTL, which is not signed off. The die is 260.01 x 173.34 um, as at release 1.0. The west macro group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the ordering logic.
+The picture is the final database of the close pass (`runs/close-pass.rst`): the repair pass's layout of the
+mended RTL, with the ECO stage redone, which swaps threshold flavours only and so keeps every wire. The die is
+260.01 x 173.34 um, as at release 1.0. The west macro group holds half 0 of every bank, the east group half 1, and
+the header macro sits in the centre below the ordering logic. `runs/close-pass-swaps.png` maps the ECO's swaps.
 
 ## Status
 
-The design at this commit is not signed off. After release 1.0 the RTL was mended in four places: the bank
-mapping, so that row-hit runs from any number of interleaved requesters up to the stream count keep the release
-rate; a memory BIST start during a run, which aborted the run; a start given while `rst_n` was asserted, which
-could still run after the release; and the MBIST done and active flags, which crossed to `tck` as two bits
-changing together under `rst_n`. The constraints now time the MBIST running flag at 850 MHz in mbist mode and
-`scan_en` as data in shift, and the flow repairs hold on every `SE` pin, which ECO 1 did on release 1.0's
-database. The bench passes every run on the mended RTL (`release_gbps` 52.07 GB/s), with tests that fail on the
-RTL before the mends (`runs/repair-pass.rst`).
+After release 1.0 the RTL was mended in four places: the bank mapping, so that row-hit runs from any number of
+interleaved requesters up to the stream count keep the release rate; a memory BIST start during a run, which
+aborted the run; a start given while `rst_n` was asserted, which could still run after the release; and the MBIST
+done and active flags, which crossed to `tck` as two bits changing together under `rst_n`. The constraints time
+the MBIST running flag at 850 MHz in mbist mode and `scan_en` as data in shift, and the flow repairs hold on every
+`SE` pin, which ECO 1 did on release 1.0's database. The bench passes every run on the mended RTL
+(`release_gbps` 52.07 GB/s), with tests that fail on the RTL before the mends (`runs/repair-pass.rst`).
 
-These changes need a new layout. Its first run, the repair pass (`runs/repair-pass.rst`), routed with no
-violation. Its sign-off, which had not reached a verdict when the run was stopped, passed 23 checks, among them
-bench, lvs, drc, equiv, gatesim, crossings, electrical, ir and routing, and failed slack: setup -35.5 ps at SS in
-func, mbist and tap on the return path into the data macros' write data, and hold -11.8 ps in shift and capture
-on one `SI` endpoint. Clock skew is 95.9 ps at SS, over the limit of 80 ps. These misses are listed in
-`signoff/pending`. The layout, a full sign-off and `make handoff` of the mended design are still to be closed. The figures in the table below are release 1.0's, on the RTL before
-the mends, except where a row names the repair pass.
+The mended design was laid out anew. The repair pass (`runs/repair-pass.rst`) routed with no violation and missed
+setup by 35.5 ps, hold on one `SI` endpoint and the skew limit. The close pass redid only the ECO stage on that
+routed database (`runs/close-pass.rst`): the clock tree drawn into the skew window from both ends, the data
+macros' clocks made later for their write data, the hold buffers on the failing setup paths made faster, scan
+hold repaired in shift and capture, and the resizer's swaps to other kinds of cell undone. Its sign-off, `make signoff
+THREADS=10` on the build folder (the flow's stages from the ECO on run again), passed 29 checks (every one but
+`record`), slack among them with setup and hold met in every mode and corner, and gave **SIGNOFF FAIL** on
+`record` alone: the figures in `runs/signoff.csv` are release 1.0's, and this design moves six of them (the
+bench's cycles with its longer workload, power, endpoints, exceptions and wire length). They are renewed only by a
+whole run with `SIGNOFF_ARGS=--record`, which has not been made on this layout; the item stands in
+`signoff/pending`. Every own check passed, clock skew at 75.2 ps among them, and `make handoff` on the final
+database passed its three checks. The design at this commit is therefore not signed off. A fresh-clone `make
+signoff` has not been run. The figures in the table below are the close pass's where a row names it, else
+release 1.0's.
 
 Release 1.0 is commit cbedea7, tagged `v1.0`, on the RTL frozen at 1ca93a2 (merged as c064f58). Its release
 run, `make signoff THREADS=9 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder
@@ -43,7 +52,9 @@ the constraints and the flow, so the build no longer includes the ECO's make fil
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
 global-route estimates, design repair, detailed routing, an ECO on the routed database (threshold swaps only:
-faster flavours on a late clock branch and on drivers near the slew limit, slower ones on short paths; no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
+clock branches drawn into the skew window from both ends, the data macros' clock buffers slowed for their write
+data, faster flavours on setup paths and on drivers near the slew limit, slower ones on short paths and on scan
+inputs; no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
 the project's own checks beside it, and `make handoff` builds the views for chip integration and test from the
 final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed in `signoff/pending`.
 
@@ -52,17 +63,17 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 | target (specification) | limit | measured | from |
 |---|---|---|---|
 | release throughput, sustained workload | at least 51.2 GB/s | 52.07 GB/s on the mended RTL (`make bench`; the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 54.10 GB/s or more); release 1.0 52.39 GB/s | `runs/repair-pass.rst` |
-| release latency without contention | at most 8 cycles | 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/release-1.0.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | repair pass: missed, func and mbist setup -35.5 ps at SS (TNS -319.4 ps) on the return path into the data macros' write data, in the flow's final report; release 1.0 met in every mode and corner | `runs/repair-pass.rst`, `runs/release-1.0.rst` |
-| slew at every pin | at most 0.32 ns | met: worst 0.315 ns at SS (`place20163/A`), 0.305 ns at FF; clock slew passes (sign-off's clocks) | `make signoff`, `runs/release-1.0.rst` |
-| SLVT share of cells | at most 32% | repair pass: 15.83% of 85,121 standard cells; release 1.0: 14.87% | `make slvt-share`, `runs/repair-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | repair pass: 95.9 ps at SS in func and shift (registers 292.9 to 388.9 ps, macros 352.7 to 364.6 ps), over the limit; 70.4 ps at FF; release 1.0: 72.0 ps | `make clock-skew`, `runs/repair-pass.rst` |
-| idle standard-cell power | at most 15% of full load | repair pass: 10.19% (TT; 318,307 pins annotated, 1,215 not); release 1.0: 9.34% | `make idle-power`, `runs/repair-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.15%, VSS 2.06% at workload power (sign-off's ir, 80 feed points a rail); power 59.06 mW at TT on the sustained workload (sign-off's power) | `make signoff`, `runs/release-1.0.rst` |
-| scan chains | 16, lengths within 8 flops | 16 chains of 562 and 561 flops (8,991 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/release-1.0.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/release-1.0.rst` |
-| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | repair pass: 76,303 synthesized; release 1.0: 75,361 synthesized and 78,744 placed (6 streams), taps not counted | `runs/repair-pass.rst`, `runs/release-1.0.rst` |
-| utilization at RTL freeze | 54% | repair pass: 54.5%, die 260.01 x 173.34 um (45,070 um2), macros 12,729.7 um2; the 54% outline is 261.24 x 174.16 um; release 1.0: 54.5% | `make area-report`, `runs/repair-pass.rst` |
+| release latency without contention | at most 8 cycles | 5 cycles on the close pass's final netlist (`make latency-sim`) | `make signoff`, `runs/close-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | close pass: met in every mode and corner; setup worst +1.0 ps (mbist at SS), func and tap +6.4 ps at SS; hold worst +3.6 ps (capture and shift at TT), func +6.5 ps at FF (sign-off's slack, 117 of 117 items) | `make signoff`, `runs/close-pass.rst` |
+| slew at every pin | at most 0.32 ns | close pass: worst 0.300 ns at SS (`_096299_/B`), 0.285 ns at FF, in every mode; clock slew passes (sign-off's clocks) | `make signoff`, `runs/close-pass.rst` |
+| SLVT share of cells | at most 32% | close pass: 15.79% of 85,121 standard cells (15.82% of their area); release 1.0: 14.87% | `make slvt-share`, `runs/close-pass.rst` |
+| skew within `clk`, also in shift | at most 80 ps | close pass: 75.2 ps at SS in func and shift (registers 322.3 to 388.7 ps, macros 358.8 to 397.5 ps); 58.7 ps at FF; release 1.0: 72.0 ps | `make clock-skew`, `runs/close-pass.rst` |
+| idle standard-cell power | at most 15% of full load | close pass: 10.18% (TT; 318,307 pins annotated, 1,215 not); release 1.0: 9.34% | `make idle-power`, `runs/close-pass.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | close pass: VDD 2.22%, VSS 2.03% at workload power (sign-off's ir, 80 feed points a rail); power 62.12 mW at TT on the sustained workload (sign-off's power); release 1.0: 2.15%, 2.06%, 59.06 mW | `make signoff`, `runs/close-pass.rst` |
+| scan chains | 16, lengths within 8 flops | close pass: 16 chains of 563 and 562 flops (8,993 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/close-pass.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | close pass: passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/close-pass.rst` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | close pass (the repair pass's layout): 76,303 synthesized, 85,121 standard cells in the final database with the clock tree and the repair and hold buffers (well taps, fill and decap not counted); release 1.0: 75,361 synthesized and 78,744 placed (6 streams), taps not counted | `runs/repair-pass.rst`, `runs/close-pass.rst`, `runs/release-1.0.rst` |
+| utilization at RTL freeze | 54% | close pass: 54.5%, die 260.01 x 173.34 um (45,070 um2), macros 12,729.7 um2; the 54% outline is 261.24 x 174.16 um; release 1.0: 54.5% | `make area-report`, `runs/close-pass.rst` |
 
 ## Layout of the repository
 
