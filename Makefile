@@ -27,7 +27,7 @@ early: $(BUILD)/flow/3_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_gpl.odb --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants coverage mbist-status-sim streams-workload-sim clock-gate-sim clock-gate-sim-fails gpl check-floorplan check-floorplan-fails early
+ci: bench mutants coverage mbist-status-sim streams-workload-sim paced-blocks-sim clock-gate-sim clock-gate-sim-fails gpl check-floorplan check-floorplan-fails early
 
 # FULL SIGN-OFF
 # Every result is rebuilt from the committed files, then every sign-off check runs and, beside it, the

@@ -144,17 +144,25 @@ module rob_return (
 
     // PICKS PER READ CASE
     // Both ports' picks are worked out from registers for each read case (bank 0 to 3 read, or no read).
-    // The read bank, which arrives late from the grant, then only selects one case. Port 1 avoids port 0's
-    // pick even when port 0's input entry is then refused by the check.
+    // The read bank, which arrives late from the grant, then only selects one case. Port 0 takes its oldest
+    // free entry that leaves port 1 a free entry of another macro, and only when it has none its oldest free
+    // entry. Port 1 takes its oldest free entry outside port 0's pick, even when port 0's input entry is then
+    // refused by the check. Port 1's pick for each of port 0's possible picks is found beside port 0's, so
+    // that port 0's pick only selects one of them.
     wire [39:0] case_pick;                     // 8*case+4*port+entry
 
     genvar read_case;
     genvar entry;
     generate
         for (read_case = 0; read_case < 5; read_case = read_case + 1) begin : g_case
-            wire [7:0] bank_free;
-            wire [3:0] first_pick;
-            wire [3:0] second_blocked;
+            wire [7:0]  bank_free;
+            wire [3:0]  first_free;
+            wire [3:0]  second_free;
+            wire [15:0] second_left;           // 4*first+second: port 1's free entries outside port 0's entry first
+            wire [3:0]  first_spares;          // port 0's entry leaves port 1 a free entry, or port 1 has none
+            wire [3:0]  first_good;
+            wire [3:0]  first_pick;
+            wire [19:0] second_choice;         // port 1's pick for port 0's pick of entry 0 to 3, or of none
 
             for (entry = 0; entry < 8; entry = entry + 1) begin : g_bank
                 if (read_case == 4) begin : g_none
@@ -164,14 +172,27 @@ module rob_return (
                 end
             end
 
-            assign first_pick = oldest_ready(entry_valid[3:0] & bank_free[3:0], stage_order[2:0]);
+            assign first_free = entry_valid[3:0] & bank_free[3:0];
+            assign second_free = entry_valid[7:4] & bank_free[7:4];
 
-            for (entry = 0; entry < 4; entry = entry + 1) begin : g_block
-                assign second_blocked[entry] = |(first_pick & same_macro[4*entry +: 4]);
+            for (first = 0; first < 4; first = first + 1) begin : g_left
+                assign second_left[4*first +: 4] = second_free & ~{same_macro[12+first], same_macro[8+first],
+                                                                   same_macro[4+first], same_macro[first]};
+                assign first_spares[first] = ~(|second_free) | (|second_left[4*first +: 4]);
+                assign second_choice[4*first +: 4] = oldest_ready(second_left[4*first +: 4], stage_order[5:3]);
             end
+            assign second_choice[16 +: 4] = oldest_ready(second_free, stage_order[5:3]);
+
+            assign first_good = first_free & first_spares;
+            assign first_pick = (|first_good) ? oldest_ready(first_good, stage_order[2:0])
+                                              : oldest_ready(first_free, stage_order[2:0]);
 
             assign case_pick[8*read_case +: 4] = first_pick;
-            assign case_pick[8*read_case+4 +: 4] = oldest_ready(entry_valid[7:4] & bank_free[7:4] & ~second_blocked, stage_order[5:3]);
+            assign case_pick[8*read_case+4 +: 4] = ({4{first_pick[0]}} & second_choice[3:0])
+                                                 | ({4{first_pick[1]}} & second_choice[7:4])
+                                                 | ({4{first_pick[2]}} & second_choice[11:8])
+                                                 | ({4{first_pick[3]}} & second_choice[15:12])
+                                                 | ({4{~(|first_pick)}} & second_choice[19:16]);
         end
     endgenerate
 

@@ -3,7 +3,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 VERILATOR ?= verilator
 WORKLOAD_STREAMS ?= 12
 
-.PHONY: streams-workload-sim mbist-status-sim
+.PHONY: streams-workload-sim mbist-status-sim paced-blocks-sim
 
 CHECK_MODELS = tb/netlist/clock_gate_cells.v tb/models/fakeram7_64x256.v tb/models/fakeregfile_128x64.v
 
@@ -51,5 +51,49 @@ mbist-status-sim:
 	  echo "$$run:"; grep -E '^(STATUS|CHECK|BENCH)' $(CHECKS_BUILD)/status/$$run.log | sed 's/^/  /'; \
 	  grep -q '^BENCH PASS' $(CHECKS_BUILD)/status/$$run.log && grep -q '^CHECK PASS' $(CHECKS_BUILD)/status/$$run.log \
 	    || { echo "$$run run failed, see $(CHECKS_BUILD)/status/$$run.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# LONG PACED ROW-HIT BLOCKS
+# The workload's paced phase at the channel's rate, sectors on random ports, made long enough (244,800 cycles
+# after 1,500 to settle) to show a shortfall of 0.1%, one run for each requester count. PACED_STREAMS gives the
+# stream counts; at each, PACED_COUNTS_n the requester counts (hex digits), each count in a process of its own.
+# The defaults are the counts that fell behind before the write issue's pick looked at both ports: 5 at 6
+# streams, 5, 8 and 9 at 12. PACED_COUNTS_6="2 3 4 5 6" PACED_COUNTS_12="7 8 9 a b c" runs every count.
+PACED_CYCLES ?= 244800
+PACED_STREAMS ?= 6 12
+PACED_COUNTS_6 ?= 5
+PACED_COUNTS_12 ?= 5 8 9
+PACED_JOBS ?= 6
+
+define PACED_BUILD
+paced-build-$(1):
+	mkdir -p $$(CHECKS_BUILD)/paced_$(1)
+	sed 's/^  kiviuq_rob dut (/  kiviuq_rob #(.NUM_STREAMS($(1))) dut (/' tb/kiviuq_rob_tb.sv \
+		> $$(CHECKS_BUILD)/paced_$(1)/kiviuq_rob_tb.sv
+	grep -q 'NUM_STREAMS($(1))) dut' $$(CHECKS_BUILD)/paced_$(1)/kiviuq_rob_tb.sv \
+		|| { echo "no dut instance found in tb/kiviuq_rob_tb.sv to set NUM_STREAMS on"; exit 1; }
+	$$(call verilate_check,paced_$(1),kiviuq_rob_tb,$$(CHECK_MODELS) $$(RTL_FILES) $$(CHECKS_BUILD)/paced_$(1)/kiviuq_rob_tb.sv)
+endef
+$(foreach streams,$(PACED_STREAMS),$(eval $(call PACED_BUILD,$(streams))))
+
+paced-blocks-sim: $(addprefix paced-build-,$(PACED_STREAMS))
+	@for streams in $(PACED_STREAMS); do \
+	  case $$streams in 6) counts="$(PACED_COUNTS_6)";; 12) counts="$(PACED_COUNTS_12)";; *) echo "no counts for $$streams streams"; exit 1;; esac; \
+	  for count in $$counts; do echo "$$streams $$count"; done; \
+	done | xargs -P $(PACED_JOBS) -n 2 sh -c '$(CHECKS_BUILD)/paced_$$0/obj/Vkiviuq_rob_tb +test=workload \
+	  +paced_cycles=$(PACED_CYCLES) +paced_counts=$$1 > $(CHECKS_BUILD)/paced_$$0/count_$$1.log 2>&1; true'
+	@status=0; \
+	for streams in $(PACED_STREAMS); do \
+	  case $$streams in 6) counts="$(PACED_COUNTS_6)";; 12) counts="$(PACED_COUNTS_12)";; esac; \
+	  for count in $$counts; do \
+	    log=$(CHECKS_BUILD)/paced_$$streams/count_$$count.log; \
+	    echo "$$streams streams, requesters 0x$$count:"; \
+	    grep -E "^workload .*requesters at the channel's rate|^BENCH" $$log | tail -n 4 | sed 's/^/  /'; \
+	    grep -q "NUM_STREAMS $$streams," $$log || { echo "  the ID register does not read NUM_STREAMS $$streams"; status=1; }; \
+	    grep -q "^workload $$(printf '%d' 0x$$count) requesters at the channel's rate: .* in $(PACED_CYCLES) cycles" $$log \
+	      || { echo "  no long paced phase in $$log"; status=1; }; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || { echo "  failed, see $$log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status

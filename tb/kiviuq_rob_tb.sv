@@ -15,14 +15,16 @@ module kiviuq_rob_tb;
   localparam int MBIST_CYCLES = 6000;
   localparam int RUN_START_LIMIT = 100;     // clk cycles from a start's scan to the run taking the ports
   localparam real MIN_RELEASE_GBPS = 51.2;
-  localparam int BLOCK_LINES = 60;
-  localparam int BLOCK_DELAY = 100;
+  localparam int BLOCK_REQUESTS = 60;       // a block holds count x (BLOCK_REQUESTS / count) requests
+  localparam int BLOCK_LATENCY = 40;        // its lines start that many cycles plus one a request after its first
   localparam int CHANNEL_FRAME = 17;         // the channel moves 16 lines in 17 cycles
   localparam int BACKLOG_LIMIT = 12;
   localparam int BACKLOG_AVERAGE = 300;     // cycles over which the backlog is averaged at each end
+  localparam int LONG_AVERAGE_PERCENT = 10; // of a long phase's window, averaged at each end
   localparam int BLOCK_WARM_UP = 300;
   localparam int LOADED_CYCLES = 1300;
   localparam int PACED_CYCLES = 2300;
+  localparam int LONG_WARM_UP = 1500;
   localparam real CFG_PERIOD = 5.0;
   localparam real TCK_PERIOD = 20.0;
   localparam real SAMPLE_LEAD = 0.05;
@@ -59,6 +61,8 @@ module kiviuq_rob_tb;
 
   // RUN SETTINGS
   string test_name;
+  int paced_cycles;                         // length of the long paced phases, 0 for none
+  string paced_counts;                      // their requester counts, as a string of hex digits: "589"
   int unsigned seed;
   real period_ns;
   real drive_delay;
@@ -74,12 +78,16 @@ module kiviuq_rob_tb;
   initial begin
     period_ns = 1.176;
     seed = 1;
+    paced_cycles = 0;
+    paced_counts = "";
     hdr_stuck_bit = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("hdr_stuck_bit=%d", hdr_stuck_bit));
+    void'($value$plusargs("paced_cycles=%d", paced_cycles));
+    void'($value$plusargs("paced_counts=%s", paced_counts));
     trace_enable = $test$plusargs("trace");
     hdr_stuck = hdr_stuck_bit >= 0;
     drive_delay = period_ns * 0.2;
@@ -319,6 +327,7 @@ module kiviuq_rob_tb;
   int request_budget = -1;
   bit [5:0] requester_list [$];
   int requester_turn = 0;
+  int block_lines = BLOCK_REQUESTS;
   bit requester_frozen [REQUESTERS];
   bit bypass_frozen = 1'b0;
   bit channel_paced = 1'b0;
@@ -433,7 +442,7 @@ module kiviuq_rob_tb;
         if (window_lines.size() == 0)
           window_opened = cycle;
         window_lines.push_back(index);
-        if (window_lines.size() >= (controller_mode == CONTROLLER_BLOCKS ? BLOCK_LINES : window_size))
+        if (window_lines.size() >= (controller_mode == CONTROLLER_BLOCKS ? block_lines : window_size))
           close_window();
       end
       default: ;
@@ -521,7 +530,7 @@ module kiviuq_rob_tb;
       if (!(requester inside {groups}))
         groups.push_back(requester);
     end
-    base = window_opened + BLOCK_DELAY;
+    base = window_opened + block_lines + BLOCK_LATENCY;
     if (base <= cycle)
       base = cycle + 1;
     pair = 0;
@@ -1682,6 +1691,10 @@ module kiviuq_rob_tb;
     longint start;
     real backlog_start;
     real backlog_end;
+    int average;
+    // A long phase averages the backlog over a tenth of its window at each end, since the ports' queues
+    // wander over a few tens of lines for thousands of cycles.
+    average = length - warm_up > 20 * BACKLOG_AVERAGE ? (length - warm_up) * LONG_AVERAGE_PERCENT / 100 : BACKLOG_AVERAGE;
     start = cycle;
     window_start = start + warm_up;
     window_end = start + length;
@@ -1695,10 +1708,10 @@ module kiviuq_rob_tb;
     backlog_start = 0.0;
     backlog_end = 0.0;
     for (int position = 0; position < length - warm_up; position++) begin
-      if (position < BACKLOG_AVERAGE)
-        backlog_start += channel_backlog() / BACKLOG_AVERAGE;
-      if (position >= length - warm_up - BACKLOG_AVERAGE)
-        backlog_end += channel_backlog() / BACKLOG_AVERAGE;
+      if (position < average)
+        backlog_start += channel_backlog() / average;
+      if (position >= length - warm_up - average)
+        backlog_end += channel_backlog() / average;
       @(posedge clk);
     end
     gbps = 64.0 * window_releases / (real'(window_end - window_start) * period_ns);
@@ -1709,12 +1722,24 @@ module kiviuq_rob_tb;
              window_release_idle, live_count);
     if (channel_paced) begin
       $display("workload %s: channel backlog %0.1f lines over the window's first %0d cycles, %0.1f over its last", name,
-               backlog_start, BACKLOG_AVERAGE, backlog_end);
+               backlog_start, average, backlog_end);
       if (backlog_end - backlog_start > BACKLOG_LIMIT)
         fail($sformatf("workload %s: the block fell %0.1f lines behind the channel in %0d cycles", name,
-                       backlog_end - backlog_start, window_end - window_start - BACKLOG_AVERAGE));
+                       backlog_end - backlog_start, window_end - window_start - average));
+      // The channel's requests come no faster than the block can take them, so none may wait for a slot.
+      if (window_request_full > 0)
+        fail($sformatf("workload %s: requests waited %0d cycles for a slot that still waited for its data", name,
+                       window_request_full));
     end
   endtask
+
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9")
+      return character - "0";
+    if (character >= "a" && character <= "f")
+      return character - "a" + 10;
+    return -1;
+  endfunction
 
   // Requesters 0 to count - 1 on streams 0 to count - 1
   task automatic map_requesters_in_order(int count);
@@ -1727,9 +1752,10 @@ module kiviuq_rob_tb;
     end
   endtask
 
-  // Row-hit runs from interleaved requesters, one block of BLOCK_LINES requests at a time. The n-th request
-  // comes from requester n mod count, so each requester's slots are count apart.
+  // Row-hit runs from interleaved requesters, one block of count x (BLOCK_REQUESTS / count) requests at a
+  // time. The n-th request comes from requester n mod count, so each requester's slots are count apart.
   task automatic block_phase(int count, bit paced, int length, int warm_up, output real gbps);
+    block_lines = count * (BLOCK_REQUESTS / count);
     requester_list.delete();
     for (int requester = 0; requester < count; requester++)
       requester_list.push_back(6'(requester));
@@ -1800,7 +1826,7 @@ module kiviuq_rob_tb;
     block_counts = '{3, 5, 6};
     if (num_streams >= 12)
       block_counts.push_back(12);
-    map_requesters_in_order(block_counts[block_counts.size() - 1]);
+    map_requesters_in_order(num_streams);
     foreach (block_counts[position]) begin
       block_phase(block_counts[position], 1'b0, LOADED_CYCLES, BLOCK_WARM_UP, block_gbps);
       if (block_gbps < MIN_RELEASE_GBPS)
@@ -1810,11 +1836,35 @@ module kiviuq_rob_tb;
         lowest_gbps = block_gbps;
     end
 
-    // the same blocks paced by the channel, each sector on a random port, each from an empty block
+    // the same blocks paced by the channel, each sector on a random port, each from an empty block, and from 8
+    // and 9 requesters where there are 12 streams
+    if (num_streams >= 12) begin
+      block_counts.push_back(8);
+      block_counts.push_back(9);
+    end
     foreach (block_counts[position]) begin
       stop_traffic();
       wait_released(2000);
       block_phase(block_counts[position], 1'b1, PACED_CYCLES, BLOCK_WARM_UP, block_gbps);
+    end
+
+    // Long paced phases, given by +paced_cycles and +paced_counts: a shortfall of 0.1% shows within about
+    // 240,000 cycles. Their figures enter release_gbps.
+    foreach (paced_counts[position]) begin
+      int count;
+      count = hex_digit(paced_counts[position]);
+      if (count < 2 || count > num_streams) begin
+        fail($sformatf("+paced_counts=%s asks %0d requesters, with %0d streams", paced_counts, count, num_streams));
+        continue;
+      end
+      stop_traffic();
+      wait_released(2000);
+      block_phase(count, 1'b1, paced_cycles + LONG_WARM_UP, LONG_WARM_UP, block_gbps);
+      if (block_gbps < MIN_RELEASE_GBPS)
+        fail($sformatf("release rate %0.2f GB/s with row-hit blocks from %0d requesters at the channel's rate, the specification asks %0.1f",
+                       block_gbps, count, MIN_RELEASE_GBPS));
+      if (block_gbps < lowest_gbps)
+        lowest_gbps = block_gbps;
     end
     channel_paced = 1'b0;
     $display("FIGURE release_gbps %0.2f", lowest_gbps);
@@ -3314,7 +3364,7 @@ module kiviuq_rob_tb;
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(random64());
     case (test_name)
-      "workload": watchdog_cycles = 40000;
+      "workload": watchdog_cycles = 40000 + longint'(paced_counts.len()) * (paced_cycles + LONG_WARM_UP + 4000);
       "order": watchdog_cycles = 60000;
       "tap": watchdog_cycles = 30000;
       default: watchdog_cycles = 20000;
