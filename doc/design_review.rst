@@ -103,8 +103,8 @@ Second review
    * - S2
      - With the bank taken from ``slot[1:0]``, the scheduler's row-hit runs from interleaved requesters return slots four apart, so a whole run lands in one bank and the writes queue behind each other and behind the reads. The release rate falls below 51.2 GB/s.
      - serious
-     - The bank is ``slot[1:0]`` XORed with a table offset for ``slot[5:2]`` and with ``slot[6]``, so that no four slots in a row at any stride from 1 to 16 share a bank. The first fix, an XOR of the four 2-bit fields, put slots 0, 5, 10, 15 and 20 in one bank, and row-hit runs from 5 interleaved requesters released 48.4 GB/s.
-     - ``test=workload``: interleaved row-hit runs, mixed streams, and row-hit blocks from 3, 5 and 6 requesters fully loaded and at the channel's rate (``release_gbps``, the lowest fully loaded phase), and ``make streams-workload-sim`` with 12 requesters at 12 streams. Passes at 52.07 GB/s, the lowest being the mixed phase, and every fully loaded row-hit phase at 54.10 GB/s or more. Open: at the channel's rate with sectors on random ports, 5 and 6 requesters are near the limit of the backlog check. The bench's seed passes, and seeds 2 and 3 grew the backlog by 23.6 to 63.6 lines.
+     - The bank is ``slot[1:0]`` XORed with a table offset for ``slot[5:2]`` and with ``slot[6]``, so that no four slots in a row at any stride from 1 to 16 share a bank. The first fix, an XOR of the four 2-bit fields, put slots 0, 5, 10, 15 and 20 in one bank, and row-hit runs from 5 interleaved requesters released 48.4 GB/s. The table still puts three slots in a row in one bank at strides 4, 5, 8, 9, 11, 13 and 15, and pairs at every stride. At the channel's rate with each sector on a random port, 5, 8 and 9 requesters then held requests back, because port 0 always wrote its oldest free sector and port 1 lost about twice as many write cycles, half of them to port 0's write of the one macro that all its free sectors needed. Port 0 now leaves port 1 that macro when it has another sector to write.
+     - ``test=workload``: interleaved row-hit runs, mixed streams, row-hit blocks from 3, 5 and 6 requesters fully loaded and at the channel's rate, and from 8 and 9 as well at 12 streams (``make streams-workload-sim``); at the channel's rate no request may wait for a slot. ``release_gbps`` is the lowest fully loaded phase. ``make paced-blocks-sim``: paced phases of 244,800 cycles from 5 requesters at 6 streams and 5, 8 and 9 at 12, which fail on the RTL before the write issue's change. The figures are in the run record of the pick pass.
    * - S3
      - Macro read data is blocked in scan mode, so the bank multiplexer, the header half select and the output queue's inputs are neither controllable nor observable by scan, and the macros' read ports are covered by memory BIST only.
      - serious

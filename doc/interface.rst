@@ -293,6 +293,8 @@ The two return ports are identical and independent (N below is 0 or 1). A sector
 
 Each port has four staging entries, of which the input register is the first. ``retN_ready`` is registered and falls only when the free entries could not absorb the sectors that may already be on the way. With no bank conflicts it stays high. The first sector after an idle period is taken like any other.
 
+Each port writes at most one waiting sector per cycle, to a macro that the release read of that cycle does not take. Port 1 writes its oldest such sector whose macro port 0 does not write in the same cycle. Port 0 writes its oldest such sector that leaves port 1 one to write, and its oldest such sector when none does.
+
 A sector is checked in the cycle after its transfer. It is accepted when its slot holds a line and the same sector has not been accepted for that line before. A slot holds its line from the cycle after the request's transfer until the cycle in which the line's reads are issued, one cycle after its grant. Everything else is dropped, counted and flagged (see `Protocol errors`_). A dropped sector never writes the data banks.
 
 Sectors may arrive in any order, on either port, and the two sectors of one line may use different ports. The block places no rule on ``retN_valid``.
@@ -336,7 +338,7 @@ The line data is held in four banks, each of two single-port macros of 64 words 
 * bank = ``slot[1:0] ^ offset[slot[5:2]] ^ {0, slot[6]}``, with ``offset`` = 3, 2, 3, 1, 1, 1, 2, 0, 2, 0, 1, 0, 1, 1, 3, 3 for ``slot[5:2]`` = 0 to 15,
 * word = ``slot[7:2]``.
 
-Every slot has its own (bank, word). Each aligned group of four slots covers all four banks, so allocation order spreads consecutive slots over all of them. For any stride from 1 to 16, no four slots in a row at that stride share a bank, although two or three may. The hash matters to a testbench only for building bank conflicts on purpose.
+Every slot has its own (bank, word). Each aligned group of four slots covers all four banks, so allocation order spreads consecutive slots over all of them. For any stride from 1 to 16, no four slots in a row at that stride share a bank. Three in a row do at strides 4, 5, 8, 9, 11, 13 and 15 (slots 35, 40 and 45 at stride 5), and pairs do at every stride: 64 of the 256 pairs of slots 5 apart and 112 of those 8 apart share a bank. The return ports' write issue (see `Return ports`_) absorbs these conflicts at the release rate of the channel. The hash matters to a testbench only for building bank conflicts on purpose.
 
 Ordering
 --------
@@ -608,7 +610,7 @@ The table gives the outcome wherever two requests meet on one slot, macro, word 
    * - case
      - outcome
    * - two return writes to one macro in one cycle
-     - Port 0 writes and port 1's sector waits in its staging. Both sectors reach the line. The order of the two writes is free, because they are to different slots.
+     - One port writes and the other's sector waits in its staging. Port 0 writes, unless it has another sector that it can write in that cycle and port 1 has no other; then port 0 writes the other sector and port 1 writes to the macro. Both sectors reach the line. The order of the two writes is free, because they are to different slots.
    * - return write and release read on one bank
      - The release reads both macros of the bank and the write waits in its staging. A port may write a later sector for another macro in the meantime.
    * - same slot and sector on both ports in one cycle

@@ -36,7 +36,7 @@ Each unit is one module in one file. Macros, clock gates and synchronizers sit b
 Memories
 --------
 
-Line data is held in four banks, each of two ``fakeram7_64x256`` single-port macros. Half 0 holds sector 0 and half 1 holds sector 1, so the 8 macros of 64 words hold 256 lines. A slot's word is ``slot[7:2]``, and its bank is ``slot[1:0]`` XORed with an offset that a 16-entry table gives for ``slot[5:2]`` and with ``slot[6]`` (the table is in the port and register specification). The scheduler returns row-hit runs from interleaved requesters, whose slots are evenly spaced, and a line's release read takes both macros of its bank. When several lines of a run in a row share a bank, each read blocks the next lines' writes, the staging fills and the return ports stall. With the bank taken from ``slot[1:0]`` a run with a spacing of four lands entirely in one bank. An XOR of the four 2-bit fields spreads spacings that are powers of two but puts slots 0, 5, 10, 15 and 20 in one bank, and five interleaved requesters then released 48.4 GB/s. No mapping to four banks keeps every pair of slots at spacings 1 to 12 apart, since any 13 consecutive slots hold at least 15 pairs that share a bank. The table was chosen instead so that no four slots in a row at any spacing from 1 to 16 share a bank, which the staging entries absorb.
+Line data is held in four banks, each of two ``fakeram7_64x256`` single-port macros. Half 0 holds sector 0 and half 1 holds sector 1, so the 8 macros of 64 words hold 256 lines. A slot's word is ``slot[7:2]``, and its bank is ``slot[1:0]`` XORed with an offset that a 16-entry table gives for ``slot[5:2]`` and with ``slot[6]`` (the table is in the port and register specification). The scheduler returns row-hit runs from interleaved requesters, whose slots are evenly spaced, and a line's release read takes both macros of its bank. When several lines of a run in a row share a bank, each read blocks the next lines' writes, the staging fills and the return ports stall. With the bank taken from ``slot[1:0]`` a run with a spacing of four lands entirely in one bank. An XOR of the four 2-bit fields spreads spacings that are powers of two but puts slots 0, 5, 10, 15 and 20 in one bank, and five interleaved requesters then released 48.4 GB/s. No mapping to four banks keeps every pair of slots at spacings 1 to 12 apart, since any 13 consecutive slots hold at least 15 pairs that share a bank. The table was chosen instead so that no four slots in a row at any spacing from 1 to 16 share a bank. Three in a row still do at spacings 4, 5, 8, 9, 11, 13 and 15, and pairs at every spacing (112 of the 256 pairs of slots 8 apart). At full port rate with sector n on port n the staging entries absorb them. At the channel's rate with each sector on a random port they did not while port 0 always wrote its oldest free sector: port 1 then lost about twice as many cycles as port 0, half of them to port 0's write of the macro that all of its free sectors needed, and 5, 8 and 9 requesters held requests back. The write issue therefore lets port 0 leave port 1 that macro when port 0 has another sector to write (see Return staging).
 
 The headers live in one ``fakeregfile_128x64`` macro (one read and one write port), two slots per word. The word is ``slot[7:1]`` and ``wmask`` selects the half. No macro is shrunk.
 
@@ -57,7 +57,7 @@ Queues and staging
 Every queue depth follows from a loop in the pipeline.
 
 Return staging
-   Each port has four entries, the input register and three staging entries. ``retN_ready`` is decided one cycle ahead, so when it falls one sector can sit in the input register and another be transferring. Two entries therefore cover the turn-around, and the other two give the write issue a choice. The choice is needed because each release read takes one bank of four for a cycle. An in-order queue would find its head blocked by the read bank a quarter of the time and fall below one sector per cycle. With out-of-order issue over the waiting entries, a port stalls only when all of them wait for blocked macros.
+   Each port has four entries, the input register and three staging entries. ``retN_ready`` is decided one cycle ahead, so when it falls one sector can sit in the input register and another be transferring. Two entries therefore cover the turn-around, and the other two give the write issue a choice. The choice is needed because each release read takes one bank of four for a cycle. An in-order queue would find its head blocked by the read bank a quarter of the time and fall below one sector per cycle. With out-of-order issue over the waiting entries, a port stalls only when all of them wait for blocked macros. Port 1 gives way to port 0's write of a macro, and port 0 takes its oldest free entry that leaves port 1 a free entry of another macro, else its oldest free entry. Port 1's pick is worked out for each of port 0's four possible picks beside port 0's own, so that port 0's pick only selects one; the pick stays inside the read cases that the late read bank selects. In the long paced runs from 5, 8 and 9 requesters (``make port-loss-sim``, in the run record of the pick pass) this cut port 1's write cycles lost to port 0 by about 70%, and its cycles with ``ret1_ready`` low by about 40%.
 
 Output queue and credit loop
    A grant registered at the end of cycle n reads in cycle n+1, writes the queue at the end of n+2 and can transfer at the end of n+3. The credit returns at that edge and is usable for a grant in n+4. Four grants are therefore in flight at full rate, so four entries, the head register included, sustain one line per cycle. Every stage added to the loop needs one more entry.

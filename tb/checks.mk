@@ -3,7 +3,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 VERILATOR ?= verilator
 WORKLOAD_STREAMS ?= 12
 
-.PHONY: streams-workload-sim mbist-status-sim paced-blocks-sim
+.PHONY: streams-workload-sim mbist-status-sim paced-blocks-sim port-loss-sim
 
 CHECK_MODELS = tb/netlist/clock_gate_cells.v tb/models/fakeram7_64x256.v tb/models/fakeregfile_128x64.v
 
@@ -95,5 +95,33 @@ paced-blocks-sim: $(addprefix paced-build-,$(PACED_STREAMS))
 	      || { echo "  no long paced phase in $$log"; status=1; }; \
 	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || { echo "  failed, see $$log"; status=1; }; \
 	  done; \
+	done; \
+	exit $$status
+
+# LOST WRITE CYCLES OF THE RETURN PORTS
+# The long paced phases at 12 streams with a count of each port's cycles that hold waiting sectors and write
+# none, by cause (the release read, or port 0's write of the macro), printed at the end of each paced window.
+# LOSS_COUNTS gives the requester counts (hex digits).
+LOSS_COUNTS ?= 5 8 9
+
+port-loss-sim:
+	mkdir -p $(CHECKS_BUILD)/loss
+	sed 's/^  kiviuq_rob dut (/  kiviuq_rob #(.NUM_STREAMS(12)) dut (/' tb/kiviuq_rob_tb.sv > $(CHECKS_BUILD)/loss/kiviuq_rob_tb.sv
+	grep -q 'NUM_STREAMS(12)) dut' $(CHECKS_BUILD)/loss/kiviuq_rob_tb.sv \
+		|| { echo "no dut instance found in tb/kiviuq_rob_tb.sv to set NUM_STREAMS on"; exit 1; }
+	$(call verilate_check,loss,port_loss_top,tb/checks/port_loss_top.v tb/checks/port_loss.sv \
+		$(CHECKS_BUILD)/loss/kiviuq_rob_tb.sv $(CHECK_MODELS) $(RTL_FILES))
+	for count in $(LOSS_COUNTS); do \
+	  $(CHECKS_BUILD)/loss/obj/Vport_loss_top +test=workload +paced_cycles=$(PACED_CYCLES) +paced_counts=$$count \
+	    > $(CHECKS_BUILD)/loss/count_$$count.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for count in $(LOSS_COUNTS); do \
+	  log=$(CHECKS_BUILD)/loss/count_$$count.log; \
+	  echo "requesters 0x$$count:"; \
+	  grep -E "^workload $$(printf '%d' 0x$$count) requesters at the channel's rate: .* in $(PACED_CYCLES) cycles" $$log | sed 's/^/  /'; \
+	  grep "^PORT LOSS $(PACED_CYCLES) cycles" $$log | sed 's/^/  /'; \
+	  grep -q "^PORT LOSS $(PACED_CYCLES) cycles" $$log || { echo "  no count for the long phase in $$log"; status=1; }; \
+	  grep -E "^BENCH" $$log | sed 's/^/  /'; \
 	done; \
 	exit $$status
