@@ -102,7 +102,7 @@ rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; the MBIST status watch and the 12-stream workload; the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and global placement (`make gpl`, no repair or detailed placement); the floorplan and scan rule check (`flow/check_floorplan.tcl`, rows against the keep-outs) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the globally placed database |
+| `make ci` | lock, design, bench, mutants and coverage; the MBIST status watch, the 12-stream workload and the long paced row-hit phases (`make paced-blocks-sim`); the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and global placement (`make gpl`, no repair or detailed placement); the floorplan and scan rule check (`flow/check_floorplan.tcl`, rows against the keep-outs) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the globally placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make synth floorplan gpl place scan cts hold grt grt-hold grt-repair route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
@@ -119,6 +119,8 @@ rumur (Debian package `rumur`).
 | `make hold-gap` | hold slack of every endpoint in func, shift and capture at SS and FF, on the design repair database with global-route estimates and on the detailed-route database with extracted wires, and the gap between them (`runs/hold-gap.rst`; outside `make signoff`, 24 min at `-j2`) |
 | `make clock-skew slvt-share idle-power area-report` | clock skew and insertion delay, SLVT share, idle against full-load power, cell and macro area with the 54% outline |
 | `make mbist-status-sim streams-workload-sim` | the top-level testbench's tap, reset_rst and reset_trst runs with a watch on the MBIST done and active pair at the TAP's synchronizer, which may change one bit at a clk edge; the workload with the block at 12 streams and a 12-requester phase |
+| `make paced-blocks-sim` | the workload with a paced phase of 244,800 cycles at the channel's rate, sectors on random ports, one run for each requester count: 5 at 6 streams and 5, 8 and 9 at 12 by default (`PACED_COUNTS_6`, `PACED_COUNTS_12`); each must take every request and release 51.2 GB/s |
+| `make port-loss-sim` | the same long phases at 12 streams with a count of each return port's lost write cycles by cause (`LOSS_COUNTS`) |
 | `make signoff` | rebuilds every result and runs the whole sign-off, with the own checks above beside it, one after another (`build/own_checks.log`); make does not pass `-o` to the own checks' make, so give it again in `OWN_MAKE_ARGS` |
 
-`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,083 s (18 min) at commit fdee34d, on the 15-core machine while a place-and-route run used 8 more threads, and CI on the landing of 966c6be took 1,045 s.
+`build/` is where every stage writes. Stages rerun when the content of their inputs changes. CI aims at 20 minutes and stops the flow after global placement: one full `.ci/run` from a fresh clone with an empty HOME took 1,362 s (22.7 min, at nice 19) at commit b415817, with the long paced phases, on the 15-core machine while a place-and-route run used 8 more threads; CI on the landing of 2b570d9, without them, took 1,069 s.
