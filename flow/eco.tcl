@@ -375,11 +375,14 @@ for {set round 0} {$round < 3} {incr round} {
   set round_swaps 0
   foreach name $pins {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      puts "slew round $round: no single pin $name"
+    set port [get_ports -quiet $name]
+    if {[llength $pin] != 1 && [llength $port] == 1} {
+      # An output port: its net's driver is the cell to swap.
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+    } elseif {[llength $pin] != 1} {
+      puts "slew round $round: no single pin or port $name"
       continue
-    }
-    if {[get_property $pin direction] ne "output"} {
+    } elseif {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
     if {[llength $pin] != 1} continue
