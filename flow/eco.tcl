@@ -375,10 +375,15 @@ for {set round 0} {$round < 3} {incr round} {
   set round_swaps 0
   foreach name $pins {
     set pin [get_pins -quiet $name]
-    set port [get_ports -quiet $name]
-    if {[llength $pin] != 1 && [llength $port] == 1} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {[llength $pin] != 1 && $port ne "NULL"} {
       # An output port: its net's driver is the cell to swap.
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+      set pin {}
+      foreach term [[$port getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        }
+      }
     } elseif {[llength $pin] != 1} {
       puts "slew round $round: no single pin or port $name"
       continue
