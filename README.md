@@ -5,39 +5,39 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/close-pass-final.png)
+![Final database](runs/pick-pass-final.png)
 
-The picture is the final database of the close pass (`runs/close-pass.rst`): the repair pass's layout of the
-mended RTL, with the ECO stage redone, which swaps threshold flavours only and so keeps every wire. The die is
-260.01 x 173.34 um, as at release 1.0. The west macro group holds half 0 of every bank, the east group half 1, and
-the header macro sits in the centre below the ordering logic. `runs/close-pass-swaps.png` maps the ECO's swaps.
+The picture is the final database of the pick pass (`runs/pick-pass.rst`): the current RTL laid out from
+synthesis, second try. It is not signed off. The die is 260.01 x 173.34 um, as at release 1.0. The west macro
+group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the
+ordering logic.
 
 ## Status
 
-After release 1.0 the RTL was mended in four places: the bank mapping, so that row-hit runs from any number of
-interleaved requesters up to the stream count keep the release rate; a memory BIST start during a run, which
-aborted the run; a start given while `rst_n` was asserted, which could still run after the release; and the MBIST
-done and active flags, which crossed to `tck` as two bits changing together under `rst_n`. The constraints time
-the MBIST running flag at 850 MHz in mbist mode and `scan_en` as data in shift, and the flow repairs hold on every
-`SE` pin, which ECO 1 did on release 1.0's database. The bench passes every run on the mended RTL
-(`release_gbps` 52.07 GB/s), with tests that fail on the RTL before the mends (`runs/repair-pass.rst`).
+After release 1.0 the RTL was mended in five places: the bank mapping, so that row-hit runs from interleaved
+requesters no longer land in one bank; the return ports' write issue, where port 0 now leaves port 1 the macro
+that all of port 1's free sectors need when it has another sector to write, so that row-hit runs from any
+number of interleaved requesters up to the stream count keep up with the channel with sectors on random ports;
+a memory BIST start during a run, which aborted the run; a start given while `rst_n` was asserted, which could
+still run after the release; and the MBIST done and active flags, which crossed to `tck` as two bits changing
+together under `rst_n`. The constraints time the MBIST running flag at 850 MHz in mbist mode and `scan_en` as
+data in shift, and the flow repairs hold on every `SE` pin, which ECO 1 did on release 1.0's database. The bench
+passes every run (`release_gbps` 53.46 GB/s), and `make paced-blocks-sim` with every count given (2 to 6 at 6 streams, 2 to 12 at 12)
+passes 244,800-cycle paced runs at the channel's rate, with tests that fail on the RTL before the mends (`runs/repair-pass.rst`,
+`runs/pick-pass.rst`).
 
-The mended design was laid out anew. The repair pass (`runs/repair-pass.rst`) routed with no violation and missed
-setup by 35.5 ps, hold on one `SI` endpoint and the skew limit. The close pass redid only the ECO stage on that
-routed database (`runs/close-pass.rst`): the clock tree drawn into the skew window from both ends, the data
-macros' clocks made later for their write data, the hold buffers on the failing setup paths made faster, scan
-hold repaired in shift and capture, and the resizer's swaps to other kinds of cell undone. Its sign-off, `make signoff
-THREADS=10` on the build folder (the flow's stages from the ECO on run again), passed 29 checks (every one but
-`record`), slack among them with setup and hold met in every mode and corner, and gave **SIGNOFF FAIL** on
-`record` alone: the figures in `runs/signoff.csv` are release 1.0's, and this design moves six of them (the
-bench's cycles with its longer workload, power, endpoints, exceptions and wire length). They are renewed only by a
-whole run with `SIGNOFF_ARGS=--record`, which has not been made on this layout; the item stands in
-`signoff/pending`. Every own check passed, clock skew at 75.2 ps among them, and `make handoff` on the final
-database passed its three checks. The design at this commit is therefore not signed off. A fresh-clone `make
-signoff` has not been run. The figures in the table below are the close pass's where a row names it, else
-release 1.0's.
+The current RTL was laid out anew from synthesis in the pick pass (`runs/pick-pass.rst`). Its second try routed
+with no violation and, on the flow's final report, meets setup (+3.6 ps) and hold (+4.8 ps) in func, but 8 pins
+of one net of 43 loads exceed the slew limit (335.0 ps against 320 at SS), and `scan_out[7]` reads 326.4 ps in
+shift: global-route estimates put these nets at about half their routed slew, so the design repair before
+routing does not see them, and the ECO stage only swaps flavours. Its sign-off, `make signoff THREADS=12
+SIGNOFF_ARGS=--record`, was started and had not ended at this commit; the checks it had passed by then are in the
+run record. The design at this commit is therefore not signed off: the slew misses and the record stand in
+`signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
+change; its sign-off passed every check but `record`. The figures in the table below are the pick pass's where
+a row names it, else the close pass's or release 1.0's as named.
 
-Release 1.0 is commit cbedea7, tagged `v1.0`, on the RTL frozen at 1ca93a2 (merged as c064f58). Its release
+Release 1.0 is commit cbedea7 (named `v1.0`; this checkout carries no tags), on the RTL frozen at 1ca93a2 (merged as c064f58). Its release
 run, `make signoff THREADS=9 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder
 (`runs/release-1.0.rst`), gave **SIGNOFF PASS** with 29 checks passed and every own check passed, and the
 release bars, `make signoff THREADS=9 SIGNOFF_ARGS=--release` from a fresh clone of 1385971, gave **SIGNOFF
@@ -62,7 +62,7 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | 52.07 GB/s on the mended RTL (`make bench`; the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 54.10 GB/s or more); release 1.0 52.39 GB/s | `runs/repair-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | pick pass: 53.46 GB/s on the current RTL (`make bench`; the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 53.93 GB/s or more); at the channel's rate 51.22 GB/s with every request taken, from 2 to 12 requesters over 244,800 cycles (`make paced-blocks-sim`); release 1.0 52.39 GB/s | `runs/pick-pass.rst` |
 | release latency without contention | at most 8 cycles | 5 cycles on the close pass's final netlist (`make latency-sim`) | `make signoff`, `runs/close-pass.rst` |
 | setup and hold in every mode, SS and FF, OCV | no negative slack | close pass: met in every mode and corner; setup worst +1.0 ps (mbist at SS), func and tap +6.4 ps at SS; hold worst +3.6 ps (capture and shift at TT), func +6.5 ps at FF (sign-off's slack, 117 of 117 items) | `make signoff`, `runs/close-pass.rst` |
 | slew at every pin | at most 0.32 ns | close pass: worst 0.300 ns at SS (`_096299_/B`), 0.285 ns at FF, in every mode; clock slew passes (sign-off's clocks) | `make signoff`, `runs/close-pass.rst` |
