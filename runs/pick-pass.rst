@@ -142,3 +142,24 @@ rules on the routed database with new buffers and incremental routing, which the
 .. image:: pick-pass-final.png
 
 The final database of the second try.
+
+Sign-off of the second try
+--------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran from 10:46. Every check but the four timing audits
+(``clocks``, ``constrained``, ``exceptions``, ``sdc``, which took about 7,600 s in the close pass) had reported
+after 1,684 s. The run was then stopped, so it gave no verdict and renewed no figure:
+
+* Passed: lock, rebuilt, size, placement, structure, design, bench (17 of 17), coverage, grid, crossings,
+  equiv, lvs, gatesim, macros, power, rtl, drc, ir, mutants, parasitics, slack (117 of 117: setup and hold met
+  in every mode and corner), corners, routing.
+* Failed: electrical, 16 of 31 items. The slew limit, in every mode: 5 pins over at SS (worst ``_111778_/B1``,
+  0.3241 ns against 0.32) and at TT, 8 at FF (0.335 ns). All are loads of the one net above.
+
+The own checks beside it (``build/own_checks.log``): 16 chains shifted through (8,993 flops, 1,207 cycles);
+the four-state reset run clean; MBIST passes on the final netlist (status 0x005) and fails the header alone
+with one stuck bit (0x804, fail bits 0x100); release latency 5 cycles; no root clock gate edge in the idle
+window; the scan enable and test-point proofs pass; clock skew 66.1 ps at SS in func and shift (registers
+331.5 to 397.6 ps, macros 365.1 to 393.7 ps) and 42.2 ps at FF; SLVT 13.64% of 87,388 standard cells (13.51%
+of their area); idle standard-cell power 9.25% of the workload's; utilization 55.0% (standard cells 11,379.8
+um\ :sup:`2`, macros 12,729.7 um\ :sup:`2`). Every own check passed.

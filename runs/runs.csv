@@ -22,3 +22,4 @@ eco1,9756c4e (flow as cbedea7; RTL 1ca93a2),ECO 1 on the rebuilt release databas
 eco1-signoff,a4727e3 (release stages) and 77173cc (ECO and sign-off); flow as cbedea7; RTL 1ca93a2,fresh clone; release database and ECO 1 byte for byte as eco1; ECO sign-off --record by hand: 25 checks passed by 08:16 with timing audits running; own checks; margins; eco1-handoff pass; one process killed for memory,6,75361,24058 (55%),0.0057 (final stage report; func SS),0,0.0044 (final stage report; func FF),0,0 (signoff routing),eco1-signoff.rst
 repair-pass,b4b709c,new layout of the mended RTL; make gds then make signoff without a verdict (audits running at the landing); slack fails setup func/mbist/tap SS and hold shift/capture on one SI endpoint; clock skew 95.9 ps over 80,6,76303,24064 (55%),-0.0355,-0.3194,-0.0118,0,0 (router); signoff drc and routing pass,repair-pass.rst
 close-pass,e9bcc67 (flow; sign-off at 592178e),ECO stage redone on the repair pass routed database (clock window from both ends; macro clocks later; hold buffers on setup paths faster; swaps to other kinds undone; scan hold by mode); make signoff: 29 checks pass with slack; FAIL on record alone (the recorded figures are from release 1.0); own checks and make handoff pass,6,76303,24064 (55%),0.00096,0,0.0036,0,0 (signoff drc and routing),close-pass.rst
+pick-pass,a5a1426,new layout of the RTL with the return write issue change; second try (design repair slew margin 30%) routed clean; make signoff stopped after every check but the four audits: slack 117 of 117 and drc lvs gatesim ir pass; electrical fails on slew (one net of 43 loads at 0.3241 ns SS and 0.335 ns FF against 0.32); own checks pass (skew 66.1 ps),6,76206,24288 (55%),0.0036,0,0.0048,0,0 (signoff drc and routing),pick-pass.rst

@@ -63,17 +63,17 @@ final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed
 | target (specification) | limit | measured | from |
 |---|---|---|---|
 | release throughput, sustained workload | at least 51.2 GB/s | pick pass: 53.46 GB/s on the current RTL (`make bench`; the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 53.93 GB/s or more); at the channel's rate 51.22 GB/s with every request taken, from 2 to 12 requesters over 244,800 cycles (`make paced-blocks-sim`); release 1.0 52.39 GB/s | `runs/pick-pass.rst` |
-| release latency without contention | at most 8 cycles | 5 cycles on the close pass's final netlist (`make latency-sim`) | `make signoff`, `runs/close-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | close pass: met in every mode and corner; setup worst +1.0 ps (mbist at SS), func and tap +6.4 ps at SS; hold worst +3.6 ps (capture and shift at TT), func +6.5 ps at FF (sign-off's slack, 117 of 117 items) | `make signoff`, `runs/close-pass.rst` |
-| slew at every pin | at most 0.32 ns | close pass: worst 0.300 ns at SS (`_096299_/B`), 0.285 ns at FF, in every mode; clock slew passes (sign-off's clocks) | `make signoff`, `runs/close-pass.rst` |
-| SLVT share of cells | at most 32% | close pass: 15.79% of 85,121 standard cells (15.82% of their area); release 1.0: 14.87% | `make slvt-share`, `runs/close-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | close pass: 75.2 ps at SS in func and shift (registers 322.3 to 388.7 ps, macros 358.8 to 397.5 ps); 58.7 ps at FF; release 1.0: 72.0 ps | `make clock-skew`, `runs/close-pass.rst` |
-| idle standard-cell power | at most 15% of full load | close pass: 10.18% (TT; 318,307 pins annotated, 1,215 not); release 1.0: 9.34% | `make idle-power`, `runs/close-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | close pass: VDD 2.22%, VSS 2.03% at workload power (sign-off's ir, 80 feed points a rail); power 62.12 mW at TT on the sustained workload (sign-off's power); release 1.0: 2.15%, 2.06%, 59.06 mW | `make signoff`, `runs/close-pass.rst` |
-| scan chains | 16, lengths within 8 flops | close pass: 16 chains of 563 and 562 flops (8,993 scan flops), 6 lockup latches; shift simulation passes all 16 on the final netlist | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/close-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | close pass: passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/close-pass.rst` |
-| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | close pass (the repair pass's layout): 76,303 synthesized, 85,121 standard cells in the final database with the clock tree and the repair and hold buffers (well taps, fill and decap not counted); release 1.0: 75,361 synthesized and 78,744 placed (6 streams), taps not counted | `runs/repair-pass.rst`, `runs/close-pass.rst`, `runs/release-1.0.rst` |
-| utilization at RTL freeze | 54% | close pass: 54.5%, die 260.01 x 173.34 um (45,070 um2), macros 12,729.7 um2; the 54% outline is 261.24 x 174.16 um; release 1.0: 54.5% | `make area-report`, `runs/close-pass.rst` |
+| release latency without contention | at most 8 cycles | pick pass: 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/pick-pass.rst` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | pick pass: met in every mode and corner (sign-off's slack, 117 of 117 items; the run was stopped before it wrote its figures); the flow's final report: func setup +3.6 ps, hold +4.8 ps; close pass: setup worst +1.0 ps (mbist at SS), hold worst +3.6 ps | `make signoff`, `runs/pick-pass.rst`, `runs/close-pass.rst` |
+| slew at every pin | at most 0.32 ns | pick pass: **missed** on one net of 43 loads, 5 pins over at SS (worst 0.3241 ns, `_111778_/B1`) and 8 at FF (0.335 ns), in every mode (sign-off's electrical); close pass: worst 0.300 ns | `make signoff`, `runs/pick-pass.rst` |
+| SLVT share of cells | at most 32% | pick pass: 13.64% of 87,388 standard cells (13.51% of their area); close pass: 15.79%; release 1.0: 14.87% | `make slvt-share`, `runs/pick-pass.rst` |
+| skew within `clk`, also in shift | at most 80 ps | pick pass: 66.1 ps at SS in func and shift (registers 331.5 to 397.6 ps, macros 365.1 to 393.7 ps); 42.2 ps at FF; close pass: 75.2 ps; release 1.0: 72.0 ps | `make clock-skew`, `runs/pick-pass.rst` |
+| idle standard-cell power | at most 15% of full load | pick pass: 9.25% (TT; 321,225 pins annotated, 1,215 not); close pass: 10.18%; release 1.0: 9.34% | `make idle-power`, `runs/pick-pass.rst` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | pick pass: sign-off's ir and power passed (figures not written, the run was stopped before its report); close pass: VDD 2.22%, VSS 2.03%, 62.12 mW; release 1.0: 2.15%, 2.06%, 59.06 mW | `make signoff`, `runs/pick-pass.rst`, `runs/close-pass.rst` |
+| scan chains | 16, lengths within 8 flops | pick pass: 16 chains, 8,993 scan flops, shift simulation passes all 16 on the final netlist (1,207 cycles) | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/pick-pass.rst` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | pick pass: passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/pick-pass.rst` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | pick pass: 76,206 synthesized, 87,388 standard cells in the final database with the clock tree and the repair and hold buffers (well taps, fill and decap not counted); release 1.0: 75,361 synthesized and 78,744 placed (6 streams), taps not counted | `runs/pick-pass.rst`, `runs/release-1.0.rst` |
+| utilization at RTL freeze | 54% | pick pass: 55.0%, die 260.01 x 173.34 um (45,070 um2), standard cells 11,379.8 um2, macros 12,729.7 um2; the 54% outline is 262.44 x 174.96 um; release 1.0: 54.5% | `make area-report`, `runs/pick-pass.rst` |
 
 ## Layout of the repository
 
