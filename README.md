@@ -31,9 +31,11 @@ with no violation and, on the flow's final report, meets setup (+3.6 ps) and hol
 of one net of 43 loads exceed the slew limit (335.0 ps against 320 at SS), and `scan_out[7]` reads 326.4 ps in
 shift: global-route estimates put these nets at about half their routed slew, so the design repair before
 routing does not see them, and the ECO stage only swaps flavours. Its sign-off, `make signoff THREADS=12
-SIGNOFF_ARGS=--record`, was started and had not ended at this commit; the checks it had passed by then are in the
-run record. The design at this commit is therefore not signed off: the slew misses and the record stand in
-`signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
+SIGNOFF_ARGS=--record`, was stopped once every check but the four timing audits had reported: slack passed (117
+of 117 items, setup and hold met in every mode and corner), as did drc, lvs, routing, equiv, gatesim, ir, power,
+bench, coverage and mutants, and electrical failed on the slew of that one net (0.3241 ns at SS, 0.335 ns at
+FF). Every own check passed, clock skew at 66.1 ps among them. The design at this commit is therefore not signed
+off: the slew miss and the record stand in `signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
 change; its sign-off passed every check but `record`. The figures in the table below are the pick pass's where
 a row names it, else the close pass's or release 1.0's as named.
 
