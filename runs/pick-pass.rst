@@ -130,8 +130,9 @@ a5a1426; a first restart at 716c4d8 stopped in the ECO's slew step on the port l
        2,441 swaps in all
    * - final report (func, extracted)
      - setup +3.6 ps, TNS 0, hold +4.8 ps; design area 24,288 um\ :sup:`2`, 55%; 8 pins over the slew limit, all
-       loads of one ``BUFx10`` with 43 loads, worst 335.0 ps against 320 at SS (``_111778_/B1``); in the ECO's
-       shift session ``scan_out[7]`` at 326.4 ps
+       loads of one ``BUFx10`` with 43 loads, worst 335.0 ps against 320 at SS (``_111778_/B1``); the ECO's own
+       slew report, against its 300 ps target, also listed ``scan_out[7]`` at 326.4 ps, which sign-off's
+       electrical did not show among the items it printed
 
 The larger margin did not reach these nets. In a session on the design repair database with global-route
 estimates, ``_111778_/B1`` read 163.2 ps, ``_111848_/B1`` 229.6 ps and ``_074272_/B`` 196.0 ps; routed and

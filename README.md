@@ -28,8 +28,8 @@ passes 244,800-cycle paced runs at the channel's rate, with tests that fail on t
 
 The current RTL was laid out anew from synthesis in the pick pass (`runs/pick-pass.rst`). Its second try routed
 with no violation and, on the flow's final report, meets setup (+3.6 ps) and hold (+4.8 ps) in func, but 8 pins
-of one net of 43 loads exceed the slew limit (335.0 ps against 320 at SS), and `scan_out[7]` reads 326.4 ps in
-shift: global-route estimates put these nets at about half their routed slew, so the design repair before
+of one net of 43 loads exceed the slew limit (335.0 ps against 320 at SS): global-route estimates put such nets
+at about half their routed slew, so the design repair before
 routing does not see them, and the ECO stage only swaps flavours. Its sign-off, `make signoff THREADS=12
 SIGNOFF_ARGS=--record`, was stopped once every check but the four timing audits had reported: slack passed (117
 of 117 items, setup and hold met in every mode and corner), as did drc, lvs, routing, equiv, gatesim, ir, power,
