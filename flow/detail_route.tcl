@@ -3,14 +3,7 @@ read_db $build/5_1_repair.odb
 source [file join [file dirname [info script]] corners.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# FILL
-# Decaps and fillers go in before detailed routing, so that the router sees their rails. A gap takes a cell of
-# its neighbours' threshold implant. SLVT gaps get fillers only, since SLVT decaps leak most.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+source [file join [file dirname [info script]] fill.tcl]
 global_connect
 check_placement -verbose
 

@@ -1,14 +1,16 @@
 set build $::env(FLOW_BUILD)
-read_db $build/5_2_route.odb
+read_db $build/5_2_slew.odb
 source [file join [file dirname [info script]] corners.tcl]
 set block [ord::get_db_block]
 
 # METAL-FREE ECO
 # This stage changes nothing that the router drew. A routed ECO (hold buffers, slew buffers and sizing, with
-# an incremental reroute of the 1,346 nets that changed) was run on this database first: the router's first
+# an incremental reroute of the 1,346 nets that changed) was run on the routed database once: the router's first
 # pass over it counted 3.7 million violations, left 16,963 nets unconnected and crashed (runs/eco-pass.rst).
-# Until that is understood the ECO only swaps threshold flavours, whose cells have the same outline and pins.
-# Hold buffers and slew buffers need new wires, so the hold and slew misses of the routed database stay open.
+# That ECO was timed on extracted wires, and extraction changes the wires of the database it reads
+# (flow/slew_spef.tcl), which may be the cause; it was not run again. The slew stage before this one adds
+# buffers and routes their nets from a database that no extraction has touched. Here the ECO only swaps
+# threshold flavours, whose cells have the same outline and pins, so hold misses that need buffers stay open.
 # This session chooses the swaps and writes them to 5_3_eco_swaps.tsv. The resizer needs the global router
 # set up for its swaps, and the router then takes the wires off every net on a swapped cell (2,792 nets were
 # open in the GDS of a database written from such a session), so flow/eco_apply.tcl makes the swaps on the

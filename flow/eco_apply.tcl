@@ -1,5 +1,5 @@
 set build $::env(FLOW_BUILD)
-read_db $build/5_2_route.odb
+read_db $build/5_2_slew.odb
 source [file join [file dirname [info script]] trim_rails.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]

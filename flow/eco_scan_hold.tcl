@@ -1,6 +1,6 @@
 set build $::env(FLOW_BUILD)
 set mode $::env(MODE)
-read_db $build/5_2_route.odb
+read_db $build/5_2_slew.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] flavours.tcl]
 set block [ord::get_db_block]

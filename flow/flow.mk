@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD)
 RUN_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 8
 
-.PHONY: synth floorplan place gpl scan cts hold eco-swap-map grt grt-hold grt-repair route eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
+.PHONY: synth floorplan place gpl scan cts hold eco-swap-map grt grt-hold grt-repair route slew eco final gds scan-chains scan-enable-proof scan-enable-proof-fails test-point-proof test-point-proof-fails area-report check-floorplan place-report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/power_sources.toml
@@ -125,17 +125,44 @@ $(FLOW_BUILD)/5_1_repair.odb: $(FLOW_BUILD)/5_1_repair.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/grt_repair.tcl)
 
 $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_repair.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl,$(shell $(OPENROAD) -version))
+	$(call stamp,$< flow/detail_route.tcl flow/fill.tcl,$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	$(call run_stage,$(RUN_OPENROAD),flow/detail_route.tcl)
+
+# SLEW ON THE ROUTED DATABASE
+# flow/slew_spef.tcl extracts the wires, flow/slew_repair.tcl repairs the design rules on them with new buffers
+# and leaves the changed nets without wires, and flow/slew_route.tcl routes those nets, each in a session of its
+# own. Each round starts from the previous one's database; a round that finds nothing to repair ends the stage.
+# The ECO's swaps for clock skew, setup and hold come after it, on the final wires.
+SLEW_ROUNDS ?= 3
+$(FLOW_BUILD)/5_2_slew.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/slew_spef.tcl flow/slew_repair.tcl flow/slew_route.tcl flow/fill.tcl flow/grt_layers.tcl flow/extraction.tcl flow/corners.tcl constraints/func.sdc,SLEW_ROUNDS=$(SLEW_ROUNDS) $(shell $(OPENROAD) -version))
+
+$(FLOW_BUILD)/5_2_slew.odb: $(FLOW_BUILD)/5_2_slew.stamp
+	rm -f $@ $(FLOW_BUILD)/5_2_slew_*
+	source=$(FLOW_BUILD)/5_2_route.odb; \
+	for round in $$(seq $(SLEW_ROUNDS)); do \
+	  stem=$(FLOW_BUILD)/5_2_slew_$$round; \
+	  SLEW_SOURCE=$$source SLEW_SPEF=$${stem}.spef $(RUN_OPENROAD) -log $${stem}_spef.log flow/slew_spef.tcl || exit 1; \
+	  SLEW_SPEF=$${stem}.spef SLEW_SOURCE=$$source SLEW_TARGET=$${stem}_grt.odb SLEW_CHANGED=$${stem}_nets.txt $(RUN_OPENROAD) \
+	    -log $${stem}_repair.log flow/slew_repair.tcl || exit 1; \
+	  if grep -E "STA-0363|STA-0473" $${stem}_repair.log; then exit 1; fi; \
+	  if [ ! -s $${stem}_nets.txt ]; then break; fi; \
+	  SLEW_SOURCE=$${stem}_grt.odb SLEW_TARGET=$${stem}.odb SLEW_CHANGED=$${stem}_nets.txt $(RUN_OPENROAD) \
+	    -log $${stem}_route.log flow/slew_route.tcl || exit 1; \
+	  source=$${stem}.odb; \
+	done; \
+	cp $$source $@
+
+slew: $(FLOW_BUILD)/5_2_slew.odb
 
 # The ECO on the routed database swaps threshold flavours in the clock tree and on the failing setup and hold
 # paths, and cuts the grid's rails back from the macros; it changes no routed wire. flow/eco.tcl chooses the
 # swaps in func and mbist, flow/eco_scan_hold.tcl adds those for scan hold in shift and then capture, each mode
 # in a session of its own, and flow/eco_apply.tcl makes them on the routed database. The extracted wires are
 # kept between the sessions and removed at the end.
-$(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb FORCE
+$(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_slew.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/eco_scan_hold.tcl flow/flavours.tcl flow/eco_apply.tcl flow/trim_rails.tcl flow/extraction.tcl flow/corners.tcl $(wildcard constraints/*.sdc),$(shell $(OPENROAD) -version))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp

@@ -1,0 +1,34 @@
+set build $::env(FLOW_BUILD)
+set source_db $::env(SLEW_SOURCE)
+set target_db $::env(SLEW_TARGET)
+set changed_file $::env(SLEW_CHANGED)
+read_db $source_db
+set block [ord::get_db_block]
+
+# ROUTE THE CHANGED NETS
+# The nets that flow/slew_repair.tcl changed have global routes and no wire; every other net keeps its wire, and
+# the detailed router completes the changed ones around them. Only this session's router is in memory, so it
+# peaks as the detailed-route stage does.
+set stream [open $changed_file]
+set changed [split [string trim [read $stream]] \n]
+close $stream
+if {[llength $changed]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_thread_count 8
+  detailed_route -droute_end_iter 64 -output_drc [file rootname $target_db]_drc.rpt -verbose 1
+  check_antennas
+}
+
+# Every signal net must have a wire.
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+puts "slew route: [llength $changed] nets routed again, [llength $open] signal nets without a wire"
+if {[llength $open]} {
+  puts "without a wire: [lrange $open 0 19]"
+  exit 1
+}
+write_db $target_db
