@@ -164,3 +164,41 @@ window; the scan enable and test-point proofs pass; clock skew 66.1 ps at SS in 
 331.5 to 397.6 ps, macros 365.1 to 393.7 ps) and 42.2 ps at FF; SLVT 13.64% of 87,388 standard cells (13.51%
 of their area); idle standard-cell power 9.25% of the workload's; utilization 55.0% (standard cells 11,379.8
 um\ :sup:`2`, macros 12,729.7 um\ :sup:`2`). Every own check passed.
+
+Slew stage on the routed database
+---------------------------------
+
+The build folder was empty at the start of this run, so ``make eco`` ran the flow again from synthesis at
+7cba31c. Every stage up to the design repair gave the second try's figures again (func setup -9.5 ps, TNS
+-147.2 ps and hold -2.2 ps on global-route estimates after the design repair), and detailed routing again had
+33,116 violations after its first pass and none at the end (1 h 4 min at 12 threads, peak 35.4 GB).
+
+A new stage between detailed routing and the ECO (``make slew``: ``flow/slew_spef.tcl``,
+``flow/slew_repair.tcl``, ``flow/slew_route.tcl``) repairs the design rules on the extracted routed wires, 8%
+under the limit, with the case analysis lifted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - round 1, on the routed database
+     - 6 pins over the limit at SS, all loads of ``net15737`` (43 loads on a ``BUFx10``, worst ``_111778_/B1``
+       328.4 ps); the repair inserted 7 buffers in 9 nets (no cell moved more than 0.6 um); 18 nets to route
+   * - round 1, detailed routing with the other wires kept
+     - stopped after 11 min: 103 to 150 violations in the first pass, away from the changed nets, then
+       ``DRT-1231``, ``returns.stage_data[1425]_reg/SE`` without an access point (its net was not changed)
+   * - round 1, every net routed again (19f9368)
+     - 33,493 violations after the first pass, none at the end; 1 h 5 min at 12 threads, peak 34.7 GB
+   * - round 2, on that database
+     - 1 pin over the limit, ``wire30171/A`` at 326.4 ps (a design-repair buffer's input, on a net that round
+       1 had not repaired); 3 buffers in 4 nets; every net routed again
+
+Before the block, the stage was tried on the platform's ``gcd`` design as the stock flow routes it, at a 100 ps
+limit (scratch, not committed): 1 cell resized and 4 buffers in 2 nets, 16 nets routed with the other wires
+kept, no violation after four router iterations, and no pin over the limit in the next round. A first version
+repaired in the session that had extracted: the router then found pins unvisited on nets that had not changed
+and 5,200 violations, and crashed. Extraction had shortened the wires of 289 of the 445 nets by 5 to 10 nm, so
+it now runs in a session of its own that writes only the parasitics. On the block, routing only the changed
+nets did not serve (above), and routing every net again changes other nets' slew: the second round found a
+new pin over the limit, and each round costs a full detailed route.

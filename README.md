@@ -34,8 +34,12 @@ routing does not see them, and the ECO stage only swaps flavours. Its sign-off, 
 SIGNOFF_ARGS=--record`, was stopped once every check but the four timing audits had reported: slack passed (117
 of 117 items, setup and hold met in every mode and corner), as did drc, lvs, routing, equiv, gatesim, ir, power,
 bench, coverage and mutants, and electrical failed on the slew of that one net (0.3241 ns at SS, 0.335 ns at
-FF). Every own check passed, clock skew at 66.1 ps among them. The design at this commit is therefore not signed
-off: the slew miss and the record stand in `signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
+FF). Every own check passed, clock skew at 66.1 ps among them. The flow has since gained a slew stage between
+detailed routing and the ECO, which repairs the design rules on the extracted routed wires and routes every net
+again. Its first round removed that net's miss, and its second found one new pin over the limit (326.4 ps) on
+the rerouted wires; that layout had not reached the ECO when this was written (`runs/pick-pass.rst`, "Slew stage
+on the routed database"). The design at this commit is therefore not signed off: the slew miss and the record
+stand in `signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
 change; its sign-off passed every check but `record`. The figures in the table below are the pick pass's where
 a row names it, else the close pass's or release 1.0's as named.
 
@@ -53,7 +57,9 @@ the constraints and the flow, so the build no longer includes the ECO's make fil
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
-global-route estimates, design repair, detailed routing, an ECO on the routed database (threshold swaps only:
+global-route estimates, design repair, detailed routing, a slew repair on the routed database (new buffers
+chosen on the extracted wires and placed in the gaps that the fillers held, then every net routed again), an ECO on
+the routed database (threshold swaps only:
 clock branches drawn into the skew window from both ends, the data macros' clock buffers slowed for their write
 data, faster flavours on setup paths and on drivers near the slew limit, slower ones on short paths and on scan
 inputs; no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
@@ -107,7 +113,7 @@ rumur (Debian package `rumur`).
 | `make ci` | lock, design, bench, mutants and coverage; the MBIST status watch, the 12-stream workload and the long paced row-hit phases (`make paced-blocks-sim`); the clock gate watch on the RTL and its self-test with gates held open (`make clock-gate-sim-fails`); synthesis, floorplan and global placement (`make gpl`, no repair or detailed placement); the floorplan and scan rule check (`flow/check_floorplan.tcl`, rows against the keep-outs) and its self-test on a damaged database (`make check-floorplan-fails`); `signoff run --early` on the globally placed database |
 | `make bench` | `signoff run signoff/kiviuq_rob.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan gpl place scan cts hold grt grt-hold grt-repair route eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
+| `make synth floorplan gpl place scan cts hold grt grt-hold grt-repair route slew eco final gds` | the flow stages, each with its checkpoint in `build/flow/` |
 | `make scan-chains` | the hand-off's scan chain file, traced from the final database and checked |
 | `make scan-enable-proof` | proves that every scan flop's `SE` follows `scan_en`, on which the cut of the `SI` paths in the functional modes rests (`make scan-enable-proof-fails` shows it failing on a damaged copy) |
 | `make test-point-proof` | proves on the final netlist that, with `scan_mode` and `scan_en` at 0, no flop, latch, clock gate, macro input or port depends on the 9 test-point flops, on which their cut in `func`, `mbist` and `tap` rests (Yosys and ABC, 114 s on the closure pass's netlist); `make test-point-proof-fails` shows it failing on a copy with one test point fed into an MBIST fail flag, and with `scan_mode` at 1 |
