@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 # half their routed slew (a net of 43 loads: 163.2 ps estimated, 335.0 ps routed and extracted; the pick pass's
 # run record). No margin kept for the whole design covers such a net, so the design rules are repaired again
 # here on the extracted wires, read from flow/slew_spef.tcl's file: new buffers are placed in the gaps that the
-# fillers held, every other cell stays where it is, and only the nets that the repair changed lose their wires.
-# flow/slew_route.tcl routes them in a session of its own, since this one holds the timing graph and the
-# parasitics. The repair aims 8% under the limit, since the new nets are timed on estimates until they are
+# fillers held, every other cell stays where it is, and the nets that the repair changed lose their wires.
+# flow/slew_route.tcl then routes every net again in a session of its own, since this one holds the timing graph
+# and the parasitics. The repair aims 8% under the limit, since the new nets are timed on estimates until they are
 # routed and extracted; the next round repairs what they still miss.
 
 source $platform/setRC.tcl
@@ -99,8 +99,9 @@ if {$slew_violations + $cap_violations > 0} {
 
   # NETS TO ROUTE AGAIN
   # A net whose pins changed, or which lost its wire in the repair, is routed again: its old wire is removed.
+  # A net of one pin has no wire and is left out.
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set name [$net getName]
     set new [expr {![dict exists $pins_before $name]}]
     if {$new || [dict get $pins_before $name] ne [net_pins $net] || [$net getWire] eq "NULL"} {

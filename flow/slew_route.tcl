@@ -36,7 +36,7 @@ foreach net [$block getNets] {
     lappend open [$net getName]
   }
 }
-puts "slew route: [llength $changed] nets routed again, [llength $open] signal nets without a wire"
+puts "slew route: [llength $changed] nets changed by the repair, every net routed again, [llength $open] signal nets without a wire"
 if {[llength $open]} {
   puts "without a wire: [lrange $open 0 19]"
   exit 1

@@ -192,7 +192,17 @@ under the limit, with the case analysis lifted:
      - 33,493 violations after the first pass, none at the end; 1 h 5 min at 12 threads, peak 34.7 GB
    * - round 2, on that database
      - 1 pin over the limit, ``wire30171/A`` at 326.4 ps (a design-repair buffer's input, on a net that round
-       1 had not repaired); 3 buffers in 4 nets; every net routed again
+       1 had not repaired); 3 buffers in 4 nets; every net routed again: 32,771 violations after the first
+       pass, none at the end, 51 min, peak 34.7 GB
+   * - round 3, on that database
+     - 8 pins over the limit by 0.3 to 0.7 ps (``_074281_/B`` 320.69 ps, loads of another net); the repair
+       reported 2 violations and changed nothing, but the stage counted the four one-pin nets of the design
+       repair, which have no wire, as changed and began a fourth full route, which was stopped. The stage
+       now leaves one-pin nets out (tried on ``gcd`` only)
+
+The worst func setup slack on these databases, before the ECO's swaps, was -77.3, -68.7 and -85.4 ps (a data
+macro's write data), and hold +5.6, +5.1 and +5.5 ps. The stage did not converge: each full route moves other
+nets across the limit. The ECO, the final database, sign-off and ``make handoff`` were not run on it.
 
 Before the block, the stage was tried on the platform's ``gcd`` design as the stock flow routes it, at a 100 ps
 limit (scratch, not committed): 1 cell resized and 4 buffers in 2 nets, 16 nets routed with the other wires
@@ -200,5 +210,5 @@ kept, no violation after four router iterations, and no pin over the limit in th
 repaired in the session that had extracted: the router then found pins unvisited on nets that had not changed
 and 5,200 violations, and crashed. Extraction had shortened the wires of 289 of the 445 nets by 5 to 10 nm, so
 it now runs in a session of its own that writes only the parasitics. On the block, routing only the changed
-nets did not serve (above), and routing every net again changes other nets' slew: the second round found a
-new pin over the limit, and each round costs a full detailed route.
+nets did not serve (above), and routing every net again changes other nets' slew: the second and third rounds
+found new pins over the limit, and each round costs a full detailed route.

@@ -36,9 +36,9 @@ of 117 items, setup and hold met in every mode and corner), as did drc, lvs, rou
 bench, coverage and mutants, and electrical failed on the slew of that one net (0.3241 ns at SS, 0.335 ns at
 FF). Every own check passed, clock skew at 66.1 ps among them. The flow has since gained a slew stage between
 detailed routing and the ECO, which repairs the design rules on the extracted routed wires and routes every net
-again. Its first round removed that net's miss, and its second found one new pin over the limit (326.4 ps) on
-the rerouted wires; that layout had not reached the ECO when this was written (`runs/pick-pass.rst`, "Slew stage
-on the routed database"). The design at this commit is therefore not signed off: the slew miss and the record
+again. Its first round removed that net's miss, but each full route moved other nets across the limit: the
+second round found one pin at 326.4 ps and the third eight pins 0.3 to 0.7 ps over. That layout did not reach
+the ECO (`runs/pick-pass.rst`, "Slew stage on the routed database"). The design at this commit is therefore not signed off: the slew miss and the record
 stand in `signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
 change; its sign-off passed every check but `record`. The figures in the table below are the pick pass's where
 a row names it, else the close pass's or release 1.0's as named.
