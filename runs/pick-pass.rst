@@ -212,3 +212,8 @@ and 5,200 violations, and crashed. Extraction had shortened the wires of 289 of 
 it now runs in a session of its own that writes only the parasitics. On the block, routing only the changed
 nets did not serve (above), and routing every net again changes other nets' slew: the second and third rounds
 found new pins over the limit, and each round costs a full detailed route.
+
+.. image:: pick-pass-slew-round2.png
+
+The database after the slew stage's second round, routed, before the ECO (``save_image`` at 0.2 um a pixel,
+power and ground hidden).

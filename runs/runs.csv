@@ -23,3 +23,4 @@ eco1-signoff,a4727e3 (release stages) and 77173cc (ECO and sign-off); flow as cb
 repair-pass,b4b709c,new layout of the mended RTL; make gds then make signoff without a verdict (audits running at the landing); slack fails setup func/mbist/tap SS and hold shift/capture on one SI endpoint; clock skew 95.9 ps over 80,6,76303,24064 (55%),-0.0355,-0.3194,-0.0118,0,0 (router); signoff drc and routing pass,repair-pass.rst
 close-pass,e9bcc67 (flow; sign-off at 592178e),ECO stage redone on the repair pass routed database (clock window from both ends; macro clocks later; hold buffers on setup paths faster; swaps to other kinds undone; scan hold by mode); make signoff: 29 checks pass with slack; FAIL on record alone (the recorded figures are from release 1.0); own checks and make handoff pass,6,76303,24064 (55%),0.00096,0,0.0036,0,0 (signoff drc and routing),close-pass.rst
 pick-pass,a5a1426,new layout of the RTL with the return write issue change; second try (design repair slew margin 30%) routed clean; make signoff stopped after every check but the four audits: slack 117 of 117 and drc lvs gatesim ir pass; electrical fails on slew (one net of 43 loads at 0.3241 ns SS and 0.335 ns FF against 0.32); own checks pass (skew 66.1 ps),6,76206,24288 (55%),0.0036,0,0.0048,0,0 (signoff drc and routing),pick-pass.rst
+pick-pass-slew,3a33fd6 (run at 19f9368),slew stage on the routed database from synthesis: round 1 cleared the 43-load net (6 pins to 0) but routing only the changed nets stopped on DRT-1231; every net routed again each round; round 2 one new pin (326.4 ps) and round 3 eight pins 0.3 to 0.7 ps over the limit; not converged; no ECO or sign-off,6,76206,,-0.0854 (before the ECO),,0.0055,0,0 (router),pick-pass.rst
