@@ -16,21 +16,27 @@ estimate_parasitics -placement
 global_route -congestion_iterations 50
 
 # DESIGN RULES AFTER THE HOLD BUFFERS
-# The hold buffers of the previous stage left 93 pins over the slew limit at SS after routing, the worst at
-# 0.454 ns (runs/clean-pass.rst). Two tries of this repair at the end of that stage stopped with EST-0104, in a
-# session that had read four SDCs and routed incrementally, so it runs here in a session of its own in the
-# order of the global-route stage, with the case analysis lifted.
+# Design rules are repaired here, after the hold buffers, in a session of its own with the case analysis lifted,
+# so that the scan and MBIST arcs are repaired too.
+# The slew margin is 50%, so the repair aims at 160 ps on global-route estimates against the 320 ps limit.
+# Detailed routing adds detours and vias that these estimates do not see: on the pick pass's routed and
+# extracted database the loads that missed the limit read 1.45 to 1.56 times their estimate here (335.0 ps
+# against 214.9, 319.4 against 205.6, 319.5 against 220.1; runs/pick-pass.rst), and an earlier measurement in
+# the same record put one of them at 2.05 times. A 50% margin covers a factor of 2.
+# The incremental global route after the repair moves some nets, so the repair runs a second time on the new
+# estimates.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_case_analysis [get_pins mbist.running_reg/QN]
-# The margin is 30%: with 20% three nets of 43 to 80 loads and the scan_out[7] port net met the limit on
-# global-route estimates and came out of detailed routing at up to 342 ps against 320 at SS (runs/pick-pass.rst).
-repair_design -slew_margin 30
+foreach pass {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 50
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_repair_congestion_$pass.rpt
+  estimate_parasitics -global_routing
+}
 read_sdc constraints/func.sdc
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_repair_congestion.rpt
 check_placement -verbose
 
 write_db $build/5_1_repair.odb
