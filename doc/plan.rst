@@ -357,7 +357,7 @@ Timing repair
    The ECO uses the same swaps for the clock tree, the macros' clocks and the last slew and hold misses on the extracted wires. A clock tree cell whose sinks all arrive more than 68 ps (with the 5% derate, 71.4 ps of late arrival) after the earliest sink of ``clk`` moves to a faster flavour, and then a tree cell whose sinks all arrive more than that before the latest sink moves to a slower one. On the close pass's routed database the first step moved 608 cells and the second the MBIST controller's branch (its clock gate's delay buffers and its buffers, 8 cells), and the late arrivals went from 313.1 to 437.9 ps to 345.6 to 413.2 ps (``runs/close-pass.rst``). Each data macro's clock buffer then moves to a slower flavour, one step at a time, while that raises the worst setup slack over all the macro's pins, read paths included, and the macro's clock stays within 74 ps of the earliest sink (77.7 ps of late arrival); the macros had come out early against the registers that feed their write data. Hold buffers on func paths that still miss setup after the threshold repair move one flavour faster while their own hold slack stays above 3 ps. The resizer's threshold swap also turns a cell into another kind of the same outline (a ``BUFx2`` into the hold cell ``HB2xp67``), which slowed the paths it meant to speed, so every such swap is undone after each repair and the swap list refuses any. A driver whose net has a pin within 20 ps of the 320 ps slew limit at SS also moves one flavour faster a round, and the hold swaps leave it alone. Scan hold in shift and capture is repaired in a session of its own for each mode (``flow/eco_scan_hold.tcl``), by slower flavours only on cells that drive nothing but scan inputs, so no functional path changes.
 
 Slew on the routed wires
-   Design repair before routing works on global-route estimates, which read some long nets of many loads at about half their routed slew (a net of 43 loads: 163.2 ps estimated, 335.0 ps extracted, ``runs/pick-pass.rst``), so a margin kept for the whole design does not cover them. A stage between detailed routing and the ECO (``flow/slew_spef.tcl``, ``flow/slew_repair.tcl``, ``flow/slew_route.tcl``) repairs the design rules again on the extracted wires, 8% under the limit: the fillers and decaps are taken out, every placed cell is held, ``repair_design`` adds buffers and sizes drivers, the legalizer places only the new cells, the fill goes back, and the detailed router routes every net again from its global route in a session of its own (with the other nets' wires kept, its first pass on this block found violations away from the changed nets and stopped on a pin without an access point). Extraction changes the wires of the database that it reads, so it runs in a session of its own that never writes the database, and the repair reads its parasitics from a file. Up to three rounds run, each on the last one's extracted wires, until one finds nothing to repair. The ECO's swaps then see the new buffers and their wires.
+   Detailed routing adds detours and vias that global-route estimates do not see: on long nets of many loads the routed and extracted slew read 1.45 to 2 times the estimate (``runs/pick-pass.rst``). The design repair after the hold buffers (``flow/grt_repair.tcl``) therefore aims 50% under the 320 ps limit, at 160 ps on the estimates, and runs twice, since the incremental global route after the first pass moves some nets. A stage between detailed routing and the ECO (``flow/slew_spef.tcl``, ``flow/slew_repair.tcl``, ``flow/slew_route.tcl``) then reads the extracted wires and repairs what is still over the limit, aiming 8% under it: the fillers and decaps are taken out, every placed cell is held, ``repair_design`` adds buffers and sizes drivers, the legalizer places only the new cells, the fill goes back, and the detailed router routes every net again from its global route in a session of its own (with the other nets' wires kept, its first pass on this block found violations away from the changed nets and stopped on a pin without an access point). Extraction changes the wires of the database that it reads, so it runs in a session of its own that never writes the database, and the repair reads its parasitics from a file. Up to three rounds run, each on the last one's extracted wires, until one finds nothing to repair; a round that finds nothing costs one extraction and changes nothing. The ECO's swaps then see the final wires.
 
 Test
 ----
