@@ -245,7 +245,7 @@ A memory BIST run is started with ``MBIST_CONTROL`` = 1 and read from ``MBIST_ST
 Scan
 ----
 
-The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` and ``scan_mode`` common to all. ``kiviuq_rob_scan_chains.tsv`` lists every element of every chain in shift order, lockup latches included, with its clock and whether the bit is inverted from ``scan_in``, and ``kiviuq_rob_scan_summary.tsv`` gives one line a chain. Every scan flop has only an inverted output, so a chain of an odd number of flops inverts its data. At the tester's 100 MHz one load takes 5.6 us. The chip's test plan must decide how the 1,536 chains of the 96 blocks reach the tester.
+The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` and ``scan_mode`` common to all. ``kiviuq_rob_scan_chains.tsv`` lists every element of every chain in shift order, lockup latches included, with its clock and whether the bit is inverted from ``scan_in``, and ``kiviuq_rob_scan_summary.tsv`` gives one line a chain. Every scan flop has only an inverted output, so a chain of an odd number of flops inverts its data. At the tester's 100 MHz one load takes 5.6 us. The chip's test plan must decide how the 1,536 chains of the 96 blocks reach the tester. The output ports carry no transition limit in Liberty or the SDC, and on the signed-off layout ``scan_out[7]`` reaches 326.8 ps at its port into the SDC's 10 fF load (``scan_out[14]`` 275.2 ps), more than the 320 ps that Liberty allows at a cell input, so the chip's scan routing should buffer it near the block (``runs/margin-pass.rst``).
 
 The chip's test controller drives ``scan_en`` against ``clk`` like the other scan inputs. A change of ``scan_en`` between shift and capture must arrive at the block's pin no later than 4.0 ns after the ``clk`` edge at the pin (40% of the 10 ns shift period) and no earlier than that edge, with ``clk`` and ``cfg_clk`` in phase at the pins. From release 1.1 on, the block's shift constraints time ``scan_en`` as data into every ``SE`` pin and clock gate test enable at SS and FF. The chip must time its own ``scan_en`` tree to the 96 blocks against that window, so that no block sees the change before the edge.
 

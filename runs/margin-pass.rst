@@ -4,8 +4,9 @@ Margin pass: the current RTL laid out with a 50% slew margin before routing
 The pick pass's layout of the current RTL and constraints missed the slew limit on the loads of one net after
 routing, and the slew stage that repairs on the routed wires did not converge (``runs/pick-pass.rst``). This
 pass changes the design repair before routing (``flow/grt_repair.tcl``, 172ccab) and lays the block out anew
-from synthesis with an empty build folder: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at 172ccab, on
-2026-12-25 and 26. RTL, constraints and every other flow script are those of b698dd5, the pick pass's RTL and constraints with the slew stage.
+from synthesis with an empty build folder, on 2026-12-25 and 26: ``make grt-hold`` at b698dd5 built the stages up
+to the hold repair on global-route estimates, whose scripts 172ccab does not change, and ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` at 172ccab built the rest. RTL, constraints and every other flow script are those of b698dd5, the pick pass's RTL and constraints with the slew stage.
 
 Choice of the margin
 --------------------
@@ -104,3 +105,30 @@ the die), which shows the wire sets it.
 .. image:: margin-pass-final.png
 
 The final database (``save_image`` at 0.2 um a pixel, power and ground nets hidden).
+
+Sign-off
+--------
+
+A first ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at 172ccab, which built the flow from synthesis, was
+stopped after 25 min: every check that had reported passed except electrical, which failed only because nothing
+failed under its pending row (31 of 32 items). The pending rows for electrical and record were removed
+(d2d14d3), and the run was started again on the same build (no stage ran again) at 01:31:
+
+* ``SIGNOFF PASS kiviuq_rob: 29 passed; not applicable: frozen, antenna, levels, faults, record``, after
+  5,994 s (the timing audits ``clocks``, ``constrained``, ``exceptions`` and ``sdc`` were the last).
+* slack 117 of 117 items: worst setup +1.707 ps, worst hold +4.805 ps; electrical 31 of 31; ir: VDD 2.273%
+  (15.9 mV), VSS 2.2% (15.4 mV) against 2.4% at workload power; power 61.96 mW; 88,692 placed cells, 55.6%
+  utilization, 877,703 um of wire. ``runs/signoff.csv`` holds the recorded figures.
+* Mutants: 93.3% killed (control 90.0%); the survivors are in ``rtl/rob_regs.v``, ``rtl/rob_mbist.v`` and
+  ``rtl/rob_order.v``, as before.
+
+The own checks beside it (``build/own_checks.log``) all passed: 16 chains shifted through (8,993 flops, 1,207
+cycles); every ``SE`` follows ``scan_en`` (8,993 of 8,993); the test-point proof passed (144 s); the four-state
+reset run clean (800 cycles, no unknown sample); MBIST passes on the final netlist (status 0x005) and fails the
+header alone with one stuck bit (0x804, fail bits 0x100); release latency 5 cycles; no root clock gate edge in
+the idle window; clock skew 66.1 ps at SS in func and shift (registers 331.6 to 397.8 ps, macros 363.9 to 386.8
+ps) and 41.6 ps at FF; SLVT 13.54% of 88,692 standard cells (13.25% of their area); idle standard-cell power
+9.12% of the workload's; standard cells 11,620.7 um\ :sup:`2`, macros 12,729.7 um\ :sup:`2`.
+
+``make -j4 handoff`` on the final database, run beside the sign-off's audits: check-abstract, check-model and
+tap-check pass; the manifest names aef9117 without local changes in ``rtl``, ``flow`` or ``constraints``.

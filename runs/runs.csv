@@ -24,3 +24,4 @@ repair-pass,b4b709c,new layout of the mended RTL; make gds then make signoff wit
 close-pass,e9bcc67 (flow; sign-off at 592178e),ECO stage redone on the repair pass routed database (clock window from both ends; macro clocks later; hold buffers on setup paths faster; swaps to other kinds undone; scan hold by mode); make signoff: 29 checks pass with slack; FAIL on record alone (the recorded figures are from release 1.0); own checks and make handoff pass,6,76303,24064 (55%),0.00096,0,0.0036,0,0 (signoff drc and routing),close-pass.rst
 pick-pass,a5a1426,new layout of the RTL with the return write issue change; second try (design repair slew margin 30%) routed clean; make signoff stopped after every check but the four audits: slack 117 of 117 and drc lvs gatesim ir pass; electrical fails on slew (one net of 43 loads at 0.3241 ns SS and 0.335 ns FF against 0.32); own checks pass (skew 66.1 ps),6,76206,24288 (55%),0.0036,0,0.0048,0,0 (signoff drc and routing),pick-pass.rst
 pick-pass-slew,3a33fd6 (run at 19f9368),slew stage on the routed database from synthesis: round 1 cleared the 43-load net (6 pins to 0) but routing only the changed nets stopped on DRT-1231; every net routed again each round; round 2 one new pin (326.4 ps) and round 3 eight pins 0.3 to 0.7 ps over the limit; not converged; no ECO or sign-off,6,76206,,-0.0854 (before the ECO),,0.0055,0,0 (router),pick-pass.rst
+margin-pass,172ccab (sign-off at d2d14d3),new layout of the current RTL from synthesis with the design repair 50% under the slew limit in two passes; slew stage found nothing; make signoff --record: SIGNOFF PASS (29 checks); own checks and make handoff pass,6,76206,24529 (56%),0.001707,0,0.004805,0,0 (signoff drc and routing),margin-pass.rst

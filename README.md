@@ -5,83 +5,74 @@ scheduler, takes the two pseudo-channels' 256-bit sectors as they return out of 
 lines to the partition crossbar in order within each ordering stream. It is one flat hardened block in ASAP7 at
 850 MHz with nine SRAM macros, memory BIST behind an IEEE 1149.1-style TAP, and full scan. The chip carries 96 copies.
 
-![Final database](runs/pick-pass-final.png)
+![Final database](runs/margin-pass-final.png)
 
-The picture is the final database of the pick pass (`runs/pick-pass.rst`): the current RTL laid out from
-synthesis, second try. It is not signed off. The die is 260.01 x 173.34 um, as at release 1.0. The west macro
-group holds half 0 of every bank, the east group half 1, and the header macro sits in the centre below the
-ordering logic.
+The picture is the final database of the margin pass (`runs/margin-pass.rst`), the signed-off layout of the
+current RTL. The die is 260.01 x 173.34 um. The west macro group holds half 0 of every bank, the east group half
+1, and the header macro sits in the centre below the ordering logic.
 
 ## Status
 
-After release 1.0 the RTL was mended in five places: the bank mapping, so that row-hit runs from interleaved
-requesters no longer land in one bank; the return ports' write issue, where port 0 now leaves port 1 the macro
-that all of port 1's free sectors need when it has another sector to write, so that row-hit runs from any
-number of interleaved requesters up to the stream count keep up with the channel with sectors on random ports;
-a memory BIST start during a run, which aborted the run; a start given while `rst_n` was asserted, which could
-still run after the release; and the MBIST done and active flags, which crossed to `tck` as two bits changing
-together under `rst_n`. The constraints time the MBIST running flag at 850 MHz in mbist mode and `scan_en` as
-data in shift, and the flow repairs hold on every `SE` pin, which ECO 1 did on release 1.0's database. The bench
-passes every run (`release_gbps` 53.46 GB/s), and `make paced-blocks-sim` with every count given (2 to 6 at 6 streams, 2 to 12 at 12)
-passes 244,800-cycle paced runs at the channel's rate, with tests that fail on the RTL before the mends (`runs/repair-pass.rst`,
-`runs/pick-pass.rst`).
+The design at this commit is signed off. The margin pass (`runs/margin-pass.rst`) laid out the current RTL and
+constraints from synthesis with an empty build folder (the stages up to the hold repair on global-route
+estimates by `make grt-hold` at b698dd5, whose scripts for them are those of 172ccab, the rest at 172ccab). `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+at d2d14d3, which changed only the pending list and a document, ran on that build and gave **SIGNOFF PASS** with
+29 checks passed (not applicable: frozen, antenna, levels, faults, record), with every own check passed beside
+it, and renewed `runs/signoff.csv`. `make -j4 handoff` on the same final database passed its three checks
+(abstract, timing models, TAP table). Nothing is pending: `signoff/pending` is empty.
 
-The current RTL was laid out anew from synthesis in the pick pass (`runs/pick-pass.rst`). Its second try routed
-with no violation and, on the flow's final report, meets setup (+3.6 ps) and hold (+4.8 ps) in func, but 8 pins
-of one net of 43 loads exceed the slew limit (335.0 ps against 320 at SS): global-route estimates put such nets
-at about half their routed slew, so the design repair before
-routing does not see them, and the ECO stage only swaps flavours. Its sign-off, `make signoff THREADS=12
-SIGNOFF_ARGS=--record`, was stopped once every check but the four timing audits had reported: slack passed (117
-of 117 items, setup and hold met in every mode and corner), as did drc, lvs, routing, equiv, gatesim, ir, power,
-bench, coverage and mutants, and electrical failed on the slew of that one net (0.3241 ns at SS, 0.335 ns at
-FF). Every own check passed, clock skew at 66.1 ps among them. The flow has since gained a slew stage between
-detailed routing and the ECO, which repairs the design rules on the extracted routed wires and routes every net
-again. Its first round removed that net's miss, but each full route moved other nets across the limit: the
-second round found one pin at 326.4 ps and the third eight pins 0.3 to 0.7 ps over. That layout did not reach
-the ECO (`runs/pick-pass.rst`, "Slew stage on the routed database"). The design at this commit is therefore not signed off: the slew miss and the record
-stand in `signoff/pending`. The close pass (`runs/close-pass.rst`) was the layout of the RTL before the write issue's
-change; its sign-off passed every check but `record`. The figures in the table below are the pick pass's where
-a row names it, else the close pass's or release 1.0's as named.
+Release 1.0 is commit cbedea7 (named `v1.0`; this checkout carries no tags), signed off on its own RTL
+(`runs/release-1.0.rst`, `runs/release-bars.rst`), with `make handoff` passing on its database at fb75d6a
+(`runs/handoff-models.rst`). The current RTL differs from it in the bank mapping, the return ports' write issue,
+the memory BIST start while a run is in progress or while `rst_n` is asserted, and the order in which the MBIST
+done and active flags change; the constraints time the MBIST running flag at 850 MHz in mbist mode and
+`scan_en` as data in shift (`doc/plan.rst`, `doc/interface.rst`).
 
-Release 1.0 is commit cbedea7 (named `v1.0`; this checkout carries no tags), on the RTL frozen at 1ca93a2 (merged as c064f58). Its release
-run, `make signoff THREADS=9 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder
-(`runs/release-1.0.rst`), gave **SIGNOFF PASS** with 29 checks passed and every own check passed, and the
-release bars, `make signoff THREADS=9 SIGNOFF_ARGS=--release` from a fresh clone of 1385971, gave **SIGNOFF
-PASS** with 30 (`runs/release-bars.rst`). `make handoff` at fb75d6a on its database passes every check
-(`runs/handoff-models.rst`). Release 1.0 carries the faults above, and its `SE` pins were untimed.
+ECO 1 (`eco/`, `signoff/kiviuq_rob_eco1.toml`) was an ECO on release 1.0's database for the `scan_en` timing,
+which the current layout carries in its constraints and flow. The build does not include its make file; its
+scripts and patch run at commit 135c026 (`make eco1` there). It was not released.
 
-ECO 1 (`eco/`, `signoff/kiviuq_rob_eco1.toml`) timed `scan_en` in shift on release 1.0's database and added
-delay on four `scan_en` branches (`runs/eco1.rst`, `runs/eco1-signoff.rst`). The new layout carries its timing in
-the constraints and the flow, so the build no longer includes the ECO's make file. Its scripts and patch stay in
-`eco/` and run at commit 135c026 (`make eco1` there). It was not released.
+Known weaknesses, none of them a sign-off item:
+- The output ports carry no slew limit in Liberty or the SDC. Against the SDC's 10 fF load, `scan_out[7]` reads
+  326.8 ps at its port and `scan_out[14]` 275.2 ps; the chip's
+  scan routing must allow for it (`runs/margin-pass.rst`).
+- The margin at the channel's rate is moderate: in the long paced runs with 5, 8 and 9
+  requesters `ret1_ready` is low in 2.7 to 3.4% of cycles (`runs/pick-pass.rst`).
+- `flow/eco.tcl` reads the mbist SDC over the func SDC in one session for its hold step, so the func figures it
+  prints after that read are not func's alone; sign-off times each mode on its own.
+- The slew stage after detailed routing routes every net again when it changes anything, and on the pick pass's
+  database it did not converge (`runs/pick-pass.rst`); with the 50% margin before routing it found nothing.
 
 The flow runs from synthesis through global placement (where CI stops), placement, scan stitching, clock trees
 with the macros hung on the register tree, hold repair, global routing with setup repair, hold repair on
-global-route estimates, design repair, detailed routing, a slew repair on the routed database (new buffers
-chosen on the extracted wires and placed in the gaps that the fillers held, then every net routed again), an ECO on
-the routed database (threshold swaps only:
-clock branches drawn into the skew window from both ends, the data macros' clock buffers slowed for their write
-data, faster flavours on setup paths and on drivers near the slew limit, slower ones on short paths and on scan
-inputs; no new wire), fill and GDS (`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with
-the project's own checks beside it, and `make handoff` builds the views for chip integration and test from the
-final database (`doc/handoff.rst`, `doc/integration.rst`). Open items are listed in `signoff/pending`.
+global-route estimates, design repair 50% under the slew limit (twice), detailed routing, a slew repair on the
+extracted routed wires (new buffers placed in the gaps that the fillers held and every net routed again, only when
+a pin is over the limit), an ECO on the routed database (threshold swaps only: clock branches drawn into the skew
+window from both ends, the data macros' clock buffers slowed for their write data, faster flavours on setup paths
+and on drivers near the slew limit, slower ones on short paths and on scan inputs; no new wire), fill and GDS
+(`make gds`). `make signoff` rebuilds every result and runs the whole sign-off with the project's own checks beside
+it, and `make handoff` builds the views for chip integration and test from the final database (`doc/handoff.rst`,
+`doc/integration.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets
 
+The measured figures are the margin pass's (`runs/margin-pass.rst`), from `make signoff THREADS=12
+SIGNOFF_ARGS=--record` and its own checks, unless a row says otherwise.
+
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| release throughput, sustained workload | at least 51.2 GB/s | pick pass: 53.46 GB/s on the current RTL (`make bench`; the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 53.93 GB/s or more); at the channel's rate 51.22 GB/s with every request taken, from 2 to 12 requesters over 244,800 cycles (`make paced-blocks-sim`); release 1.0 52.39 GB/s | `runs/pick-pass.rst` |
-| release latency without contention | at most 8 cycles | pick pass: 5 cycles on the final netlist (`make latency-sim`) | `make signoff`, `runs/pick-pass.rst` |
-| setup and hold in every mode, SS and FF, OCV | no negative slack | pick pass: met in every mode and corner (sign-off's slack, 117 of 117 items; the run was stopped before it wrote its figures); the flow's final report: func setup +3.6 ps, hold +4.8 ps; close pass: setup worst +1.0 ps (mbist at SS), hold worst +3.6 ps | `make signoff`, `runs/pick-pass.rst`, `runs/close-pass.rst` |
-| slew at every pin | at most 0.32 ns | pick pass: **missed** on one net of 43 loads, 5 pins over at SS (worst 0.3241 ns, `_111778_/B1`) and 8 at FF (0.335 ns), in every mode (sign-off's electrical); close pass: worst 0.300 ns | `make signoff`, `runs/pick-pass.rst` |
-| SLVT share of cells | at most 32% | pick pass: 13.64% of 87,388 standard cells (13.51% of their area); close pass: 15.79%; release 1.0: 14.87% | `make slvt-share`, `runs/pick-pass.rst` |
-| skew within `clk`, also in shift | at most 80 ps | pick pass: 66.1 ps at SS in func and shift (registers 331.5 to 397.6 ps, macros 365.1 to 393.7 ps); 42.2 ps at FF; close pass: 75.2 ps; release 1.0: 72.0 ps | `make clock-skew`, `runs/pick-pass.rst` |
-| idle standard-cell power | at most 15% of full load | pick pass: 9.25% (TT; 321,225 pins annotated, 1,215 not); close pass: 10.18%; release 1.0: 9.34% | `make idle-power`, `runs/pick-pass.rst` |
-| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | pick pass: sign-off's ir and power passed (figures not written, the run was stopped before its report); close pass: VDD 2.22%, VSS 2.03%, 62.12 mW; release 1.0: 2.15%, 2.06%, 59.06 mW | `make signoff`, `runs/pick-pass.rst`, `runs/close-pass.rst` |
-| scan chains | 16, lengths within 8 flops | pick pass: 16 chains, 8,993 scan flops, shift simulation passes all 16 on the final netlist (1,207 cycles) | `make scan-chains`, `make scan-sim` in `make signoff`, `runs/pick-pass.rst` |
-| memory BIST through the TAP, nine macros | passes on the routed netlist | pick pass: passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` in `make signoff`, `runs/pick-pass.rst` |
-| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | pick pass: 76,206 synthesized, 87,388 standard cells in the final database with the clock tree and the repair and hold buffers (well taps, fill and decap not counted); release 1.0: 75,361 synthesized and 78,744 placed (6 streams), taps not counted | `runs/pick-pass.rst`, `runs/release-1.0.rst` |
-| utilization at RTL freeze | 54% | pick pass: 55.0%, die 260.01 x 173.34 um (45,070 um2), standard cells 11,379.8 um2, macros 12,729.7 um2; the 54% outline is 262.44 x 174.96 um; release 1.0: 54.5% | `make area-report`, `runs/pick-pass.rst` |
+| release throughput, sustained workload | at least 51.2 GB/s | 53.46 GB/s (the lowest fully loaded phase, mixed streams; row-hit blocks from 3, 5 and 6 requesters 53.93 GB/s or more); at the channel's rate 51.22 GB/s with every request taken, from 2 to 12 requesters over 244,800 cycles (`make paced-blocks-sim`, `runs/pick-pass.rst`) | sign-off's bench, `runs/signoff.csv` |
+| release latency without contention | at most 8 cycles | 5 cycles on the final netlist | `make latency-sim` |
+| setup and hold in every mode, SS and FF, OCV | no negative slack | met in every mode and corner (sign-off's slack, 117 of 117 items): setup +1.7 ps, hold +4.8 ps at worst; the flow's final report in func: setup +1.7 ps, hold +5.8 ps | sign-off's slack, `runs/signoff.csv` |
+| slew at every pin | at most 0.32 ns | met (sign-off's electrical, 31 of 31 items); worst cell pin 253.5 ps (`_082086_/Y`) in a session on the final database with the case analysis lifted; output ports have no limit (`scan_out[7]` 326.8 ps into 10 fF) | sign-off's electrical, `runs/margin-pass.rst` |
+| SLVT share of cells | at most 32% | 13.54% of 88,692 standard cells (13.25% of their area) | `make slvt-share` |
+| skew within `clk`, also in shift | at most 80 ps | 66.1 ps at SS in func and shift (registers 331.6 to 397.8 ps, macros 363.9 to 386.8 ps); 41.6 ps at FF | `make clock-skew` |
+| idle standard-cell power | at most 15% of full load | 9.12% (TT; 323,833 pins annotated, 1,215 not) | `make idle-power` |
+| static IR drop at 1.25 times workload power | at most 3% (2.4% at workload power) | VDD 2.27%, VSS 2.20% at workload power, 61.96 mW (limit 2.4%) | sign-off's ir and power |
+| scan chains | 16, lengths within 8 flops | 16 chains, 8,993 scan flops; shift simulation passes all 16 on the final netlist (1,207 cycles); every `SE` follows `scan_en` (8,993 of 8,993) | `make scan-chains scan-sim scan-enable-proof` |
+| memory BIST through the TAP, nine macros | passes on the routed netlist | passes on the final netlist (status 0x005), fails the header alone with one stuck bit (0x804, fail bits 0x100) | `make mbist-sim` |
+| cells as placed | about 52,000, corrected to about 79,000 (specification, Stream count) | 76,206 synthesized; 88,692 standard cells in the final database with the clock tree and the repair and hold buffers (well taps, fill and decap not counted) | `make slvt-share`, `runs/margin-pass.rst` |
+| utilization at RTL freeze | 54% | 55.6%, die 260.01 x 173.34 um (45,070 um2), standard cells 11,620.7 um2, macros 12,729.7 um2; the 54% outline is 263.73 x 175.82 um | `make area-report` |
 
 ## Layout of the repository
 
